@@ -1,0 +1,332 @@
+Wincanton-DCR interface
+=======================
+
+This document gives what is seen at the ports and registers of the block. The
+arithmetic behind the record fields is in ``doc/plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``smpclk``
+     - 1
+     - in
+     -
+     - 80 MHz sample clock, forwarded by the digitizer
+   * - ``smp_rst_n``
+     - 1
+     - in
+     - async
+     - reset of the SMPCLK and DSPCLK logic, active low
+   * - ``dig_data``
+     - 56
+     - in
+     - SMPCLK
+     - two samples of each channel
+   * - ``dig_valid``
+     - 1
+     - in
+     - SMPCLK
+     - ``dig_data`` holds a word
+   * - ``res_data``
+     - 64
+     - out
+     - SMPCLK
+     - record beat
+   * - ``res_valid``
+     - 1
+     - out
+     - SMPCLK
+     - ``res_data`` holds a beat
+   * - ``res_ready``
+     - 1
+     - in
+     - SMPCLK
+     - the host takes the beat
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - 50 MHz APB clock
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - 1 each
+     - in
+     - PCLK
+     - APB control
+   * - ``paddr``
+     - 12
+     - in
+     - PCLK
+     - byte address; bits 1:0 are ignored
+   * - ``pwdata``
+     - 32
+     - in
+     - PCLK
+     - write data
+   * - ``prdata``
+     - 32
+     - out
+     - PCLK
+     - read data, valid with ``pready`` on a read
+   * - ``pready``, ``pslverr``
+     - 1 each
+     - out
+     - PCLK
+     - end of the access, and its error flag
+   * - ``scanclk``
+     - 1
+     - in
+     -
+     - 25 MHz scan shift clock
+   * - ``scan_en``
+     - 1
+     - in
+     - SCANCLK
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - test mode
+   * - ``scan_in``
+     - 16
+     - in
+     - SCANCLK
+     - chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - SCANCLK
+     - chain outputs; low in the RTL, driven by the chains after scan insertion
+
+Digitizer word
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 13:0
+     - measurement sample 2n
+   * - 27:14
+     - measurement sample 2n+1
+   * - 41:28
+     - reference sample 2n
+   * - 55:42
+     - reference sample 2n+1
+
+Samples are 14-bit two's complement. A word is taken on every SMPCLK rise with
+``dig_valid`` high. While the SMPCLK side is in reset the input is ignored and
+the word time does not advance.
+
+APB access
+----------
+
+Every access to a register, the twiddle table or the history crosses to
+SMPCLK. The access phase therefore lasts about four PCLK cycles and two to
+four SMPCLK cycles, and ``pready`` rises once the result is back. ``pslverr``
+and ``prdata`` are valid with ``pready``. ``prdata`` is zero after a write or
+an error.
+
+An access ends at once (``pready`` in the first cycle of the access phase)
+with ``pslverr`` high while the SMPCLK side is in reset, including the
+DSPCLK synchronizer's release, and nothing changes.
+
+An access also ends with ``pslverr`` high, and changes nothing, when it reads
+or writes an address that holds no register, writes a read-only register,
+writes a value outside a register's range, or touches the twiddle table while
+the block is not idle.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4443_5201
+     - block code and revision
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``enable``, 1 ``half_rate``, 2 ``search`` (write 1, reads 0),
+       3 ``avg_restart`` (write 1, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 measurement locked, 1 reference locked, 2 idle, 3 DSPCLK at half
+       rate, 4 a reference result exists
+   * - 0x00C
+     - ``PERIOD``
+     - RW
+     - 8000
+     - 15:0 refresh period in words, 2,048 to 65,535
+   * - 0x010
+     - ``LINES``
+     - RW
+     - 0x0000_0100
+     - 9:0 ``first``, 17:16 ``step`` (0 to 2); ``first >= 1`` and
+       ``first + 255 * 2^step <= 1023``
+   * - 0x014
+     - ``AVG_LENGTH``
+     - RW
+     - 1
+     - 16:0 refreshes in an average, 1 to 65,536
+   * - 0x018
+     - ``THRESHOLD``
+     - RW
+     - 1024
+     - 14:0 least envelope peak of a locked window
+   * - 0x01C
+     - ``OVERRUNS``
+     - RO
+     - 0
+     - 15:0 measurement windows skipped, 31:16 reference windows skipped
+   * - 0x020
+     - ``DROPS``
+     - RO
+     - 0
+     - 15:0 records dropped with the record buffer full
+   * - 0x024
+     - ``RECORDS``
+     - RO
+     - 0
+     - 15:0 records produced, which is the next sequence number
+   * - 0x028
+     - ``HIST_ADDR``
+     - RW
+     - 0
+     - 8:0 history entry to read
+   * - 0x02C
+     - ``HIST_DATA``
+     - RO
+     - 0
+     - history entry at ``HIST_ADDR``: 31:16 magnitude, 15:0 phase
+   * - 0x800 + 4i
+     - ``TWIDDLE[i]``
+     - RW
+     - none
+     - 31:16 ``sin_i``, 15:0 ``cos_i``, i = 0 to 511
+
+Unused bits read as zero and are ignored on writes. The counters wrap at
+2^16. Reserved fields of a written value are not checked.
+
+- ``CTRL.enable`` starts the search on both channels. Clearing it stops
+  each channel after an open window has closed.
+- ``CTRL.half_rate`` selects DSPCLK at SMPCLK / 2. The switch takes effect
+  within two SMPCLK cycles, and ``STATUS`` bit 3 follows the clock.
+- A write of ``PERIOD`` restarts the search on both channels.
+- ``STATUS.idle`` is high when neither engine, the correction unit nor the fit
+  is busy.
+- The configuration registers are in the SMPCLK domain. ``presetn`` alone
+  leaves them unchanged.
+
+Results
+-------
+
+Each record is four beats of 64 bits on ``res_data``, beat 0 first. A beat
+moves on an SMPCLK rise with ``res_valid`` and ``res_ready`` both high.
+``res_valid`` stays high and ``res_data`` stays unchanged until the beat is
+taken, and the four beats of a record follow without gaps when ``res_ready``
+stays high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 63:32
+     - ``S_m``, word time of the measurement window's first word
+   * - 0
+     - 31:16
+     - status: 0 valid, 1 first refresh of an average, 2 DSPCLK at half rate
+       when the measurement window closed; other bits zero
+   * - 0
+     - 15:0
+     - sequence number, counting records produced since reset
+   * - 1
+     - 63:32
+     - ``T_env``, envelope delay in samples, signed
+   * - 1
+     - 31:0
+     - ``N``, integer order, signed
+   * - 2
+     - 63:0
+     - ``T``, delay in units of 2^-16 sample, signed
+   * - 3
+     - 63:32
+     - ``pbar``, mean line phase in units of 2^-16 turn, signed
+   * - 3
+     - 31:0
+     - ``a``, phase slope in units of 2^-24 turn a line, signed
+
+The record buffer holds the record on offer and one more. A record on offer
+never changes before its last beat has been taken. A new record that finds
+both places taken is dropped whole: ``DROPS`` counts it, its sequence number
+is used, and processing never stalls.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write of ``LINES`` or ``AVG_LENGTH`` while a pass runs
+     - the running pass keeps the values it latched at its start; the next
+       pass uses the new values and starts a new average
+   * - write of ``PERIOD`` or ``THRESHOLD`` while a window is open
+     - the open window completes unchanged; ``THRESHOLD`` applies to the next
+       comparison, ``PERIOD`` restarts the search after the close
+   * - twiddle write or read while an engine, the correction unit or the fit
+     - ``pslverr`` and no change; ``STATUS.idle`` shows when the table is
+       free. Between the idle check and the table write the DSPCLK side gives
+       a starting engine priority, so a write that meets a window close is
+       also refused
+   * - results back-pressure
+     - the record on offer holds; one more record waits; a third is dropped
+       and counted
+   * - window due while its channel's banks are busy
+     - skipped whole, counted in ``OVERRUNS``, prediction one period on
+   * - rate switch inside a window or during the FFT
+     - no word is lost and no DSPCLK phase is shorter than 6.25 ns; the FFT
+       runs on at the new rate
+   * - ``smp_rst_n`` alone
+     - SMPCLK and DSPCLK logic and the configuration return to reset; an
+       APB access in progress ends with ``pslverr``; accesses until the
+       DSPCLK reset is released end at once with ``pslverr``; ``res_valid``
+       is low throughout
+   * - ``presetn`` alone
+     - APB side returns to reset; an access in flight is abandoned on both
+       sides without changing any register; the configuration and the
+       processing continue
+   * - first access after either reset ends
+     - completes normally, as any later access
+   * - read of ``HIST_DATA`` while a measurement pass writes the history
+     - the entry of the refresh being written may be the old or the new
+       value; the other half of the history is stable
