@@ -174,9 +174,13 @@ bank and line q through port 0 of its bank. With ``Z[k] = (ar, ai)``,
    u = ar + br     v = ai - bi     p = ai + bi     w = br - ar
    Xr = (u*2^15 + c*p + s*w + 2^15) >>> 16
    Xi = (v*2^15 + c*w - s*p + 2^15) >>> 16
+   if k is odd:  Xr = -Xr;  Xi = -Xi
 
-X (18 bits signed) is line k of the 2,048-point real transform of the window,
-scaled by 1 / 2,048.
+X (18 bits signed) is line k of the 2,048-point real transform of the window's
+bank words, divided by 1,024. The sign change on odd lines refers every line phase to
+the middle of the window, where the centerburst lies. Without it adjacent
+lines differ by about half a turn, and the unwrapping cannot follow them when
+``LINES.step`` is 0.
 
 CORDIC
 ------
@@ -307,13 +311,19 @@ measurement centerburst behind the reference one, in samples. With
    M     = (T_env * 2^16 - Ts + 2^(26 - L)) >>> (27 - L)
    Ts    = Ts + (M << (27 - L))
    kk    = 2 * F + 255 * 2^L                      twice the mean line
-   N     = (pbar * 4096 + kk * Ts + 2^27) >>> 28  integer order
-   T     = tdiv((N * 2^16 - pbar) * 4096, kk)     delay, LSB 2^-16 sample
+   pc    = s16(pbar - 32 * kk * d0)               carrier phase at the mean line
+   N     = (pc * 4096 + kk * Ts + 2^27) >>> 28    integer order
+   T     = tdiv((N * 2^16 - pc) * 4096, kk)       delay, LSB 2^-16 sample
 
 The slope gives the delay to within its ambiguity of 2,048 / 2^L samples. The
 envelope delay picks the nearest of those candidates (M), and the carrier
 phase at the mean line then fixes the integer order N, which gives the delay
 T to a small fraction of a sample. All arithmetic is 64-bit.
+
+The measured ``pbar`` still holds the phase of ``kk * d0 / 2,048`` turns that
+the window offset d0 gives the mean line, because the delta term removes only
+later moves. ``pc`` takes that phase out and keeps the result within one turn,
+so N counts the carrier turns of the whole delay.
 
 A record is valid when both its measurement window and its paired reference
 window were locked. Without any reference result since reset, the pass uses

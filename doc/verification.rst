@@ -11,7 +11,8 @@ Test cases
 ----------
 
 A case folder holds these files, all written by the model and read by the
-testbench with ``$readmemh``:
+testbench with ``$readmemh``. Each file begins with a ``//`` comment line that
+names its generator:
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +69,11 @@ testbench with ``$readmemh``:
 
 Stimulus. The testbench drives a word on every SMPCLK cycle once
 ``CTRL.enable`` has been written, with ``dig_valid`` high, and word time w is
-the w-th such word. Each sample of word w is the sum of the template word of
-every burst of its channel that covers w, plus noise, saturated to 14 bits.
-The noise comes from a 32-bit xorshift generator (``r ^= r << 13;
-r ^= r >> 17; r ^= r << 5``), stepped once a word starting from the seed. Its
+the w-th such word, counted from 0. Each sample of word w is the sum of the
+template word of every burst of its channel that covers w, plus noise,
+saturated to 14 bits. The noise comes from a 32-bit xorshift generator
+(``r ^= r << 13; r ^= r >> 17; r ^= r << 5``), which starts from the seed and
+is stepped before each word, so word 0 uses the state after one step. Its
 bits 3:0, 7:4, 11:8 and 15:12, read as 4-bit two's complement and shifted
 left by the noise shift, are the noise of the measurement even and odd samples
 and of the reference even and odd samples, in that order. The testbench loads
@@ -80,7 +82,13 @@ writes ``CTRL.enable``.
 
 Records. The model gives every record that the block produces within the run
 in order. The testbench takes every beat, compares it with the list and fails
-on a difference, an extra record or a missing one.
+on a difference, an extra record or a missing one. The list assumes that no
+record is dropped. The generator ends each run at least 7,200 DSP cycles after
+the close of the last listed measurement window and before the next one
+closes, and it refuses a case in which a window opens while its banks may or
+may not be free. That range is 5,100 to 6,300 DSP cycles after the previous
+close of the channel, and it ends at 6,900 when the other channel closed from
+700 DSP cycles before to 4 after that close.
 
 Testbench runs
 --------------
