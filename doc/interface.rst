@@ -322,9 +322,10 @@ Where requests meet
        DSPCLK reset is released end at once with ``pslverr``; ``res_valid``
        is low throughout
    * - ``presetn`` alone
-     - APB side returns to reset; an access in flight is abandoned on both
-       sides without changing any register; the configuration and the
-       processing continue
+     - APB side returns to reset and the access in flight ends; a write that
+       the SMPCLK side has already taken is carried out whole, and one that it
+       has not taken is dropped, so no register ever takes a partial value;
+       the configuration and the processing continue
    * - first access after either reset ends
      - completes normally, as any later access
    * - read of ``HIST_DATA`` while a measurement pass writes the history
