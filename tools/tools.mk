@@ -1,0 +1,90 @@
+# TOOL COMMANDS
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+THREADS ?= 4
+
+# KIT VIEWS
+PDK_ROOT      ?= /opt/pdk
+KIT_LIBS      := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB_SLOW := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS     := $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE    ?= constraints/dcr.sdc
+
+# SYNTHESIS
+# The netlist is rebuilt when the content of an input changes, not its date.
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := build/synth/dcr.v
+SYNTH_INPUTS  := tools/synth.tcl $(SDC_FILE) $(RTL_SOURCES)
+SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS); } 2>&1 | sha256sum | cut -c1-64)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(SYNTH_DIGEST) | cmp -s - $@ || echo $(SYNTH_DIGEST) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# SRAM VIEWS FOR LAYOUT
+# The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
+# meets and which stops the repair at the slow corner. The layout reads these
+# copies without that limit.
+SRAM_LIB_DIR     := $(SYNTH_DIR)/lib
+SRAM_LAYOUT_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+.PHONY: sram-views
+sram-views: $(SRAM_LAYOUT_LIBS)
+
+$(SRAM_LIB_DIR)/%.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	@test "$$(grep -c 'max_transition *: *0\.04 *;' $<)" -gt 0 \
+	  || { echo "$<: no 0.04 ns slew limit to take out"; exit 1; }
+	{ echo "/* $(notdir $<) without its 0.04 ns pin slew limits, written by tools/tools.mk */"; \
+	  sed '/max_transition *: *0\.04 *;/d' $<; } > $@.part
+	mv $@.part $@
+
+# EQUIVALENCE
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so it runs in the real folder with its inputs one level below.
+# The scan outputs leave both designs, and scan_en is held low.
+# An x in the reference (a case without a default, say) stops the job unless
+# EQUIV_GOLDEN_X is set to dont_care, under which the netlist may take any
+# value there.
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_DIR      ?= build/equiv
+EQUIV_BUDGET   ?= 3600
+EQUIV_GOLDEN_X ?= free
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top dcr $(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@test -f $(EQUIV_DIR)/in/ref.findings
+	@! grep -E "^(z|stop) " $(EQUIV_DIR)/in/ref.findings || { echo "the reference cannot be compared"; exit 1; }
+	@test "$(EQUIV_GOLDEN_X)" = dont_care || ! grep -E "^(x|undriven|full_case|parallel_case) " $(EQUIV_DIR)/in/ref.findings \
+	  || { echo "the reference holds x: read $(EQUIV_DIR)/in/ref.v, then give EQUIV_GOLDEN_X=dont_care"; exit 1; }
+	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB_512@|$(word 1,$(SRAM_LIBS))|' \
+	  -e 's|@SRAM_LIB_256@|$(word 2,$(SRAM_LIBS))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	folder="$$(realpath $(EQUIV_DIR))"; cd "$$folder"; status=0; \
+	  $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" run.log || tail -5 run.log; exit $$status
+
+.PHONY: FORCE
+FORCE:
