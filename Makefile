@@ -1,0 +1,153 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := grt
+
+# RUN SETTINGS
+THREADS ?= 4
+SCAN ?= 1
+BUILD := build
+BUILD_CACHE ?= /var/cache/dcr-build
+OPENROAD ?= openroad
+
+# build is a link into the machine's cache, where long results outlive the
+# work tree; it is made before anything writes into it.
+ifeq ($(wildcard $(BUILD)),)
+$(shell mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD))
+endif
+
+# TOOLS
+# tools/tools.mk names the tools and gives synth, PNR, SYNTH_NETLIST and the
+# layout copies of the SRAM views.
+include tools/tools.mk
+NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_LIBS := $(CELL_LIB_SLOW) $(SRAM_LAYOUT_LIBS)
+
+# CONSTRAINTS
+# Each mode's file sources the shared SDC, so every SDC is an input.
+SDC_FULL ?= constraints/dcr_full.sdc
+SDC_HALF ?= constraints/dcr_half.sdc
+SDC_INPUTS := $(sort $(SDC_FULL) $(SDC_HALF) $(wildcard constraints/*.sdc))
+
+STAGE_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) SCAN=$(SCAN) PDK_ROOT=$(PDK_ROOT) \
+  NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF) LAYOUT_LIBS="$(LAYOUT_LIBS)"
+
+# A stage reruns when the content of its inputs changes. Each stage keeps a
+# hash of its input files and run settings, which is rewritten only when it
+# differs, and the stage's database depends on that file alone.
+define inputs_hash
+	@mkdir -p $(@D)
+	@{ echo "THREADS=$(THREADS) SCAN=$(SCAN)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A script error leaves the router at its prompt, which ends on the empty
+# input with status 0. Each stage writes its database last, so a stage counts
+# only once that database is there.
+define run_stage
+	@rm -f $(BUILD)/$(1)/dcr.odb $(BUILD)/$(1)/*.rpt
+	@echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"
+	@$(STAGE_ENV) $(PNR) flow/$(1).tcl < /dev/null > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  && test -f $(BUILD)/$(1)/dcr.odb \
+	  || { tail -n 25 $(BUILD)/$(1)/$(1).log; echo "$(1): failed" >&2; exit 1; }
+endef
+
+FLOW_COMMON := flow/settings.tcl
+SCAN_SCRIPTS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
+
+FORCE:
+.PHONY: FORCE floorplan pdn place grt cts route eco gds views signoff ci-flow check-floorplan check-floorplan-faults image clean help
+
+# FLOORPLAN
+$(BUILD)/floorplan/inputs.sha: FORCE $(NETLIST) flow/floorplan.tcl flow/settings_floorplan.tcl \
+  flow/pins.tcl $(FLOW_COMMON) $(SCAN_SCRIPTS)
+	$(inputs_hash)
+
+$(BUILD)/floorplan/dcr.odb: $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan)
+	@grep -h '^outline\|^utilization\|^dcr_scan_swap' $(BUILD)/floorplan/floorplan.log
+
+floorplan: $(BUILD)/floorplan/dcr.odb
+
+# POWER GRID
+$(BUILD)/pdn/inputs.sha: FORCE $(BUILD)/floorplan/dcr.odb flow/pdn.tcl flow/settings_pdn.tcl $(FLOW_COMMON)
+	$(inputs_hash)
+
+$(BUILD)/pdn/dcr.odb: $(BUILD)/pdn/inputs.sha
+	$(call run_stage,pdn)
+
+pdn: $(BUILD)/pdn/dcr.odb
+
+# PLACEMENT
+$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/dcr.odb flow/place.tcl flow/settings_place.tcl \
+  $(FLOW_COMMON) $(SCAN_SCRIPTS) $(SDC_INPUTS) $(LAYOUT_LIBS)
+	$(inputs_hash)
+
+$(BUILD)/place/dcr.odb: $(BUILD)/place/inputs.sha
+	$(call run_stage,place)
+	@cat $(BUILD)/place/timing.rpt
+
+place: $(BUILD)/place/dcr.odb
+
+# GLOBAL ROUTE
+$(BUILD)/grt/inputs.sha: FORCE $(BUILD)/place/dcr.odb flow/grt.tcl flow/settings_grt.tcl \
+  $(FLOW_COMMON) $(SDC_INPUTS) $(LAYOUT_LIBS)
+	$(inputs_hash)
+
+$(BUILD)/grt/dcr.odb: $(BUILD)/grt/inputs.sha
+	$(call run_stage,grt)
+
+# The route is kept for a look at its congestion, and the target is
+# judged here.
+grt: $(BUILD)/grt/dcr.odb
+	@cat $(BUILD)/grt/overflow.rpt $(BUILD)/grt/timing.rpt
+	@grep -q '^target [0-9]* met$$' $(BUILD)/grt/overflow.rpt \
+	  || { echo "grt: overflow over its target, see $(BUILD)/grt/congestion.rpt" >&2; exit 1; }
+
+# NOT BUILT YET
+cts route eco gds views signoff:
+	@echo "make $@: this stage is not built yet" >&2; exit 1
+
+# CHECKS
+# Both stages are checked before the verdict, and the full logs are kept.
+check-floorplan: $(BUILD)/place/dcr.odb
+	@mkdir -p $(BUILD)/check
+	@status=0; for stage in floorplan place; do \
+	  log=$(BUILD)/check/$$stage.log; \
+	  $(STAGE_ENV) CHECK_STAGE=$$stage CHECK_DEF=$(BUILD)/$$stage/dcr.def \
+	    $(PNR) scripts/check_floorplan.tcl < /dev/null > $$log 2>&1 && grep -q '^0 failed$$' $$log || status=1; \
+	  echo "check at the $$stage:"; \
+	  grep -E '^(PASS|FAIL|NOT CHECKED|INFO|[0-9]+ failed)' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+# The check must fail on a placed DEF with a pin moved, a macro moved or a
+# supply cut.
+check-floorplan-faults: $(BUILD)/place/dcr.odb
+	@$(STAGE_ENV) PNR="$(PNR)" scripts/check_floorplan_faults.sh $(BUILD)/place/dcr.def $(BUILD)/check/faults
+
+# The floorplan check reads the constraint counts of the global route stage.
+# ci-flow reports the route's overflow and does not judge it.
+ci-flow:
+	@status=0; \
+	$(MAKE) --no-print-directory $(BUILD)/grt/dcr.odb || status=1; \
+	cat $(BUILD)/grt/overflow.rpt || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-faults || status=1; \
+	exit $$status
+
+# PICTURES
+$(BUILD)/place/layout.png: $(BUILD)/place/dcr.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(BUILD)/place/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1
+
+image: $(BUILD)/place/layout.png
+
+clean:
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check
+
+help:
+	@echo "synth floorplan pdn place grt   flow stages, each from the last one that changed"
+	@echo "ci-flow                         stages through global route and the floorplan check"
+	@echo "image                           picture of the placed block"
+	@echo "cts route eco gds views signoff not built yet"
+	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"

@@ -1,0 +1,8 @@
+# CAPACITY
+# Each layer holds back capacity for pin access and vias in detailed routing.
+# met1 carries the cell pins and the rails, so it holds back the most.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# TARGETS
+set overflow_limit 0
+set setup_wns_limit -0.6               ;# ns at the slow corner, every mode

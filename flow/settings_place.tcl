@@ -1,0 +1,13 @@
+# GLOBAL PLACEMENT
+# Outside the macros the core is about a sixth full. A low target density
+# spreads the logic, where a target of 0.55 packed it into clusters whose
+# routes overflowed.
+set place_density 0.30
+set place_seed 1
+
+# REPAIR
+set slew_margin 10
+set cap_margin 10
+
+# TARGETS
+set setup_wns_limit -0.6               ;# ns at the slow corner, every mode
