@@ -88,3 +88,26 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 .PHONY: FORCE
 FORCE:
+
+# OWN SIMULATIONS
+# The rate-switch and reset simulations run the RTL in the four-state
+# simulator with functional models of the SRAMs and of the kit cells that the
+# RTL instantiates. Each ends with a PASS or FAIL line and the simulator's
+# exit status.
+SIM_MODELS := tb/models/kit_cells.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+RTL_LIST   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+OWN_DIR    := build/own
+
+.PHONY: rate-switch reset-x
+rate-switch: tests/rate_switch/rate_switch_tb.sv
+	@mkdir -p $(OWN_DIR)
+	$(SIM) sim $(RTL_LIST) $(SIM_MODELS) $< --top rate_switch_tb --seed 1 > $(OWN_DIR)/rate_switch.log 2>&1 \
+	  || { grep -v warning $(OWN_DIR)/rate_switch.log | tail -20; exit 1; }
+	@grep -v warning $(OWN_DIR)/rate_switch.log | tail -3
+
+reset-x: tests/reset_x/reset_x_tb.sv
+	@mkdir -p $(OWN_DIR)
+	$(SIM) sim $(RTL_LIST) $(SIM_MODELS) $< --top reset_x_tb --seed 1 > $(OWN_DIR)/reset_x.log 2>&1 \
+	  || { grep -v warning $(OWN_DIR)/reset_x.log | tail -20; exit 1; }
+	@grep -v warning $(OWN_DIR)/reset_x.log | tail -2
