@@ -32,3 +32,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# FAULTS
+# Each fault is planted in a copy of the project, and the project's own
+# simulation named must then fail.
+[[fault]]
+name = "gearbox_drops_pairs"
+patch = "tests/faults/gearbox_drops_pairs.patch"
+command = "make rate-switch"
+says = "RATE SWITCH FAIL"
+
+[[fault]]
+name = "clkgen_half_at_full"
+patch = "tests/faults/clkgen_half_at_full.patch"
+command = "make rate-switch"
+says = "RATE SWITCH FAIL"
+
+[[fault]]
+name = "results_valid_unreset"
+patch = "tests/faults/results_valid_unreset.patch"
+command = "make reset-x"
+says = "RESET X FAIL"
