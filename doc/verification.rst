@@ -38,6 +38,10 @@ names its generator:
    * - ``records.hex``
      - 4 a record
      - expected beats, 64 bits each; the list ends with a line of all ones
+   * - ``history.hex``
+     - 512
+     - the line history after the run (``HIST_DATA`` at each ``HIST_ADDR``),
+       which holds the last two records' lines
 
 ``params.hex``:
 

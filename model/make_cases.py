@@ -228,6 +228,19 @@ def write_case(name, case, result):
     write_hex(folder / "twiddle.hex", model.table_words(model.twiddle_table()), 8)
     beats = [beat for record in result["records"] for beat in record]
     write_hex(folder / "records.hex", beats + [model.ALL_ONES_64], 16)
+    write_hex(folder / "history.hex", history_words(result), 8)
+
+
+def history_words(result):
+    """The history after the run: the last two measurement passes, each in its half."""
+    details = result["details"]
+    if len(details) < 2:
+        raise ValueError("a case needs two records to fill both halves of the history")
+    words = [0] * 512
+    for detail in details[-2:]:
+        base = detail["history_base"]
+        words[base:base + 256] = detail["pass"]["history"]
+    return words
 
 
 def main():
