@@ -56,7 +56,8 @@ FLOW_COMMON := flow/settings.tcl
 SCAN_SCRIPTS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 FORCE:
-.PHONY: FORCE floorplan pdn place grt cts route eco gds views signoff ci-flow check-floorplan check-floorplan-faults image clean help
+.PHONY: FORCE floorplan pdn place grt cts route eco gds views signoff ci-flow check-floorplan check-floorplan-faults \
+  scan-sim image clean help
 
 # FLOORPLAN
 $(BUILD)/floorplan/inputs.sha: FORCE $(NETLIST) flow/floorplan.tcl flow/settings_floorplan.tcl \
@@ -104,8 +105,26 @@ grt: $(BUILD)/grt/dcr.odb
 	@grep -q '^target [0-9]* met$$' $(BUILD)/grt/overflow.rpt \
 	  || { echo "grt: overflow over its target, see $(BUILD)/grt/congestion.rpt" >&2; exit 1; }
 
+# CLOCK TREE
+# From the tree on, every stage times the shift mode too, at the slow and the
+# fast corner.
+SDC_SHIFT ?= constraints/dcr_shift.sdc
+CELL_LIB_FAST := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SDC_SHIFT
+TREE_COMMON := $(FLOW_COMMON) flow/settings_cts.tcl
+
+$(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/dcr.odb flow/cts.tcl $(TREE_COMMON) \
+  $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
+	$(inputs_hash)
+
+$(BUILD)/cts/dcr.odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts)
+
+cts: $(BUILD)/cts/dcr.odb
+	@cat $(BUILD)/cts/timing.rpt
+
 # NOT BUILT YET
-cts route eco gds views signoff:
+route eco gds views signoff:
 	@echo "make $@: this stage is not built yet" >&2; exit 1
 
 # CHECKS
@@ -135,6 +154,17 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-faults || status=1; \
 	exit $$status
 
+# SCAN SHIFT SIMULATION
+# The chains are shifted and captured on the netlist and chain list that the
+# place stage writes, and this target does not rebuild them. SCAN_NETLIST and
+# SCAN_CHAINS point it at a later netlist.
+SCAN_NETLIST ?= $(BUILD)/place/dcr.v
+SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+SCAN_DIR     ?= $(BUILD)/scan/sim
+
+scan-sim:
+	$(call scan_shift_sim,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR))
+
 # PICTURES
 $(BUILD)/place/layout.png: $(BUILD)/place/dcr.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/place/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
@@ -148,6 +178,8 @@ clean:
 help:
 	@echo "synth floorplan pdn place grt   flow stages, each from the last one that changed"
 	@echo "ci-flow                         stages through global route and the floorplan check"
+	@echo "scan-sim                        shift and capture through the chains of SCAN_NETLIST"
 	@echo "image                           picture of the placed block"
 	@echo "cts route eco gds views signoff not built yet"
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
+include ci.mk

@@ -1,0 +1,45 @@
+# CONTINUOUS INTEGRATION
+# make ci runs every step, even after a failure, and ends with a count.
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 8
+CI_STEPS := ci-model ci-cases ci-function rate-switch reset-x ci-flow ci-equiv ci-early
+
+.PHONY: ci ci-model ci-cases ci-function ci-equiv ci-early
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "$$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model against floating point and against the true delays.
+ci-model:
+	python3 model/check_model.py
+
+# The committed cases are the generator's output.
+ci-cases:
+	@mkdir -p $(CI_DIR)
+	python3 model/make_cases.py > $(CI_DIR)/make_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+# Sign-off of the function: lock, design description, bench and mutants.
+ci-function:
+	signoff run signoff/dcr.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
+
+# The last netlist of the CI flow, the stitched placement, against the RTL.
+# A case that lists every reachable state code leaves x in the reference for
+# the codes that are never reached, and the netlist may take any value there.
+ci-equiv: $(BUILD)/place/dcr.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/place/dcr.v EQUIV_GOLDEN_X=dont_care \
+	  EQUIV_DIR=$(CI_DIR)/equiv
+
+# Constraints and taps on the placed block, in every mode and corner.
+ci-early: $(BUILD)/place/dcr.odb
+	signoff run signoff/dcr.toml --early $(BUILD)/place/dcr.def --out $(CI_DIR)/early
