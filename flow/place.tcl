@@ -33,5 +33,6 @@ check_power_grid -net VSS
 # TIMING
 estimate_parasitics -placement
 report_mode_timing place $setup_wns_limit
+write_verilog $build_dir/place/$design.v
 write_stage place
 
