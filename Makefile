@@ -163,6 +163,7 @@ SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
 SCAN_DIR     ?= $(BUILD)/scan/sim
 
 scan-sim:
+	$(if $(value scan_shift_sim),,$(error scan-sim: tools/tools.mk defines no scan_shift_sim))
 	$(call scan_shift_sim,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR))
 
 # PICTURES

@@ -111,3 +111,28 @@ reset-x: tests/reset_x/reset_x_tb.sv
 	$(SIM) sim $(RTL_LIST) $(SIM_MODELS) $< --top reset_x_tb --seed 1 > $(OWN_DIR)/reset_x.log 2>&1 \
 	  || { grep -v warning $(OWN_DIR)/reset_x.log | tail -20; exit 1; }
 	@grep -v warning $(OWN_DIR)/reset_x.log | tail -2
+
+# SCAN SHIFT SIMULATION
+# $(call scan_shift_sim,NETLIST,CHAIN_LIST,FOLDER) writes the bench data for a
+# stitched netlist into FOLDER and runs tests/scan_shift/scan_shift_tb.sv on
+# it. The kit's functional cell models carry no power pins, so no flop starts
+# from a supply X. The flops and latches take a unit delay and every other
+# cell none, so an unbalanced or unbuilt clock tree cannot race the scan data.
+# Only a run that prints the PASS line passes.
+KIT_CELL_MODELS := $(KIT_LIBS)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(KIT_LIBS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SCAN_SRAM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+define scan_shift_sim
+	@test -n "$(3)" && test -f "$(1)" && test -f "$(2)" \
+	  || { echo "scan-sim: needs the netlist '$(1)' and the chain list '$(2)'" >&2; exit 1; }
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	python3 tests/scan_shift/make_bench.py --netlist $(1) --chains $(2) --out $(3)
+	$(SIM) sim +define+FUNCTIONAL +define+UNIT_DELAY=#1 +incdir+$(3) $(KIT_CELL_MODELS) $(SCAN_SRAM_MODELS) \
+	  $(1) tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb --seed 1 --threads $(THREADS) \
+	  > $(3)/scan_shift.log 2>&1 || { grep -v warning $(3)/scan_shift.log | tail -n 30; exit 1; }
+	@grep -E '^(shift|load|capture): ' $(3)/scan_shift.log
+	@grep '^SCAN SHIFT PASS' $(3)/scan_shift.log
+endef
