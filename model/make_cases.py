@@ -96,6 +96,13 @@ CASES = {
         "measurement": periodic(1520, 8, 8000, missing=(2, 3, 4), moves=((5, -1000),)),
         "words": 65000, "min_records": 4,
     },
+    "ref_lost": {
+        "period": 8000, "first": 256, "step": 0, "avg_length": 1, "half_rate": 0,
+        "band": (232, 535), "delay": 0.3125, "seed": 0x510E527F, "noise_shift": 2,
+        "reference": periodic(20, 8, 8000, missing=(2, 3)),
+        "measurement": periodic(1520, 7, 8000),
+        "words": 58000, "min_records": 5,
+    },
     "overrun": {
         "period": 4000, "first": 128, "step": 1, "avg_length": 2, "half_rate": 0,
         "band": (104, 662), "delay": 0.7071, "seed": 0x428A2F98, "noise_shift": 2,
@@ -177,6 +184,12 @@ def check_intent(name, case, result):
             raise ValueError(f"{name}: validity {pattern} shows no loss and relock")
         if len(result["captures"][0].searches) < 3:
             raise ValueError(f"{name}: the measurement channel did not search again")
+    if name == "ref_lost":
+        if len(result["captures"][1].searches) < 3:
+            raise ValueError(f"{name}: the reference channel did not search again")
+        starts = [detail["reference"].start for detail in details if detail["reference"] is not None]
+        if len(starts) == len(set(starts)):
+            raise ValueError(f"{name}: no two records share one reference window")
     if name == "jitter":
         moved = [detail for detail in details
                  if detail["pass"]["delta"] != 0 and not detail["pass"]["first"]]
