@@ -123,8 +123,135 @@ $(BUILD)/cts/dcr.odb: $(BUILD)/cts/inputs.sha
 cts: $(BUILD)/cts/dcr.odb
 	@cat $(BUILD)/cts/timing.rpt
 
+# ROUTING
+# The stage writes the final database, DEF and netlist, and the SRAM LEFs
+# with their antenna gate areas, under build/final.
+ROUTE_COMMON := $(TREE_COMMON) flow/settings_grt.tcl flow/settings_route.tcl
+
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/dcr.odb flow/route.tcl $(ROUTE_COMMON) \
+  $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
+	$(inputs_hash)
+
+$(BUILD)/route/dcr.odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,route)
+
+route: $(BUILD)/route/dcr.odb
+	@cat $(BUILD)/route/route.rpt $(BUILD)/route/timing.rpt
+	@grep -q '^router_violations 0$$' $(BUILD)/route/route.rpt && grep -q '^antenna_violations 0$$' $(BUILD)/route/route.rpt \
+	  || { echo "route: violations left, see $(BUILD)/route/drc.rpt and antenna.rpt" >&2; exit 1; }
+
+# ECO
+# A round of repair on extracted parasitics, run only where the routed design
+# misses a target. The stage then rewrites the files under build/final.
+$(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/dcr.odb flow/eco.tcl $(TREE_COMMON) flow/settings_route.tcl \
+  $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
+	$(inputs_hash)
+
+$(BUILD)/eco/dcr.odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco)
+
+eco: $(BUILD)/eco/dcr.odb
+	@cat $(BUILD)/eco/timing.rpt
+	@! grep -q 'missed$$' $(BUILD)/eco/timing.rpt || { echo "eco: timing missed, see $(BUILD)/eco/paths_*.rpt" >&2; exit 1; }
+
+# GDS
+# KLayout streams the final DEF with the kit's cell and SRAM layouts.
+GDS := $(BUILD)/final/dcr.gds
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_LEFS := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/lef/$(macro).lef)
+GDS_CELLS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/gds/$(macro).gds)
+
+$(GDS): $(BUILD)/eco/dcr.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=dcr -rd def_file=$(BUILD)/final/dcr.def -rd lyt=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd out_file=$@.part > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+	mv $@.part $@
+	@tail -n 1 $(BUILD)/final/gds.log
+
+gds: $(GDS)
+
+# VIEWS
+# Each corner's Liberty and SPEF come from a session of its own.
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/dcr.lef: $(BUILD)/eco/dcr.odb flow/views.tcl $(TREE_COMMON) flow/settings_route.tcl $(SDC_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW_PART=abstract $(PNR) flow/views.tcl < /dev/null > $(VIEWS)/abstract.log 2>&1 \
+	  && test -f $@.done || { tail -n 20 $(VIEWS)/abstract.log; exit 1; }
+	@rm -f $@.done
+
+$(VIEWS)/dcr_%.lib: $(BUILD)/eco/dcr.odb flow/views.tcl $(TREE_COMMON) flow/settings_route.tcl $(SDC_INPUTS)
+	@mkdir -p $(VIEWS)
+	$(STAGE_ENV) VIEW_PART=$* $(PNR) flow/views.tcl < /dev/null > $(VIEWS)/$*.log 2>&1 \
+	  && test -f $@.done || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
+	@rm -f $@.done
+
+$(VIEWS)/dcr.gds: $(GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/dcr.lef $(VIEW_CORNERS:%=$(VIEWS)/dcr_%.lib) $(VIEWS)/dcr.gds
+	@ls $(VIEWS)
+
+# CLOCK REPORT
+# Insertion and skew of SMPCLK and DSPCLK at every corner, in both rate
+# modes. CLOCK_DEF picks another layout, such as build/cts/dcr.def.
+CLOCK_DEF ?= $(BUILD)/final/dcr.def
+CLOCK_DIR ?= $(BUILD)/clock
+
+clock-report: $(BUILD)/eco/dcr.odb
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  log=$(CLOCK_DIR)/$$corner.log; \
+	  $(STAGE_ENV) CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_OUT=$(CLOCK_DIR) \
+	    $(PNR) scripts/clock_report.tcl < /dev/null > $$log 2>&1 || status=1; \
+	  grep -q '^0 failed$$' $$log || status=1; \
+	  echo "clock report at $$corner:"; \
+	  grep -E '^(PASS|FAIL|NOT CHECKED|INFO|[0-9]+ failed)' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+# The report must fail with its limits lowered, and on a tree where one
+# crossing register of DSPCLK takes its clock straight from the smpclk pin.
+CLOCK_FAULT_DEF ?= $(BUILD)/cts/dcr.def
+CLOCK_FAULT_SINK ?= u_clkgen.u_dsp_rst.stage2$$_DFF_PP0_
+CLOCK_FAULT_EDIT := BEGIN { pin = "( " sink " CLK )" } \
+  /^NETS / { nets = 1 } \
+  nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); moved = 1 } \
+  nets && /^ *- smpclk / { sub(/- smpclk /, "- smpclk " pin " ") } \
+  { print }
+
+clock-report-faults: $(BUILD)/cts/dcr.odb
+	@mkdir -p $(CLOCK_DIR)/faults
+	@status=0; \
+	log=$(CLOCK_DIR)/faults/limits.log; \
+	if $(STAGE_ENV) CLOCK_CORNER=ss_100C_1v60 CLOCK_DEF=$(CLOCK_FAULT_DEF) CLOCK_OUT=$(CLOCK_DIR)/faults \
+	  CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.01 $(PNR) scripts/clock_report.tcl < /dev/null > $$log 2>&1; then \
+	  echo "FAIL limits: the report passed with limits of 1.0 and 0.01 ns"; status=1; \
+	elif ! grep -q '^FAIL .* insertion' $$log || ! grep -q '^FAIL .* skew' $$log; then \
+	  echo "FAIL limits: no insertion and skew misses reported"; tail -n 5 $$log; status=1; \
+	else \
+	  echo "PASS limits: $$(grep -c '^FAIL' $$log) items missed limits of 1.0 and 0.01 ns"; \
+	fi; \
+	faulty=$(CLOCK_DIR)/faults/moved_sink.def; \
+	log=$(CLOCK_DIR)/faults/moved_sink.log; \
+	awk -v sink='$(CLOCK_FAULT_SINK)' '$(CLOCK_FAULT_EDIT)' $(CLOCK_FAULT_DEF) > $$faulty; \
+	if cmp -s $(CLOCK_FAULT_DEF) $$faulty; then \
+	  echo "FAIL moved_sink: the edit changed nothing"; status=1; \
+	elif $(STAGE_ENV) CLOCK_CORNER=ss_100C_1v60 CLOCK_DEF=$$faulty CLOCK_OUT=$(CLOCK_DIR)/faults \
+	  $(PNR) scripts/clock_report.tcl < /dev/null > $$log 2>&1; then \
+	  echo "FAIL moved_sink: the report passed with $(CLOCK_FAULT_SINK) on the smpclk pin"; status=1; \
+	elif ! grep -q '^FAIL .* skew' $$log; then \
+	  echo "FAIL moved_sink: no skew miss reported"; tail -n 5 $$log; status=1; \
+	else \
+	  echo "PASS moved_sink: $$(grep -m1 '^FAIL .* skew' $$log)"; \
+	fi; exit $$status
+
 # NOT BUILT YET
-route eco gds views signoff:
+signoff:
 	@echo "make $@: this stage is not built yet" >&2; exit 1
 
 # CHECKS
@@ -174,13 +301,17 @@ $(BUILD)/place/layout.png: $(BUILD)/place/dcr.odb scripts/layout_image.tcl
 image: $(BUILD)/place/layout.png
 
 clean:
-	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views $(BUILD)/clock
 
 help:
 	@echo "synth floorplan pdn place grt   flow stages, each from the last one that changed"
 	@echo "ci-flow                         stages through global route and the floorplan check"
 	@echo "scan-sim                        shift and capture through the chains of SCAN_NETLIST"
 	@echo "image                           picture of the placed block"
-	@echo "cts route eco gds views signoff not built yet"
+	@echo "cts route eco                   clock trees, routing and a repair round on extracted parasitics"
+	@echo "gds views                       final GDS, and the hand-off views under $(BUILD)/views"
+	@echo "clock-report                    insertion and skew at every corner; clock-report-faults checks the report"
+	@echo "signoff                         not built yet"
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk

@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/settings_cts.tcl
+set_thread_count $threads
+read_stage place
+file mkdir $build_dir/cts
+
+# CONSTRAINTS
+read_corner_modes $tree_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+
+# CLOCK ROOTS
+# Each tree starts at its scan select. The two rate gates and the OR hang on
+# the SMPCLK root, so DSPCLK's tree lies below the OR and is balanced with
+# SMPCLK at the crossing registers. The SRAM clock pins are sinks of DSPCLK's
+# tree like the flops.
+proc select_output {port} {
+  set input [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  if {[llength $input] != 1} {
+    utl::error FLW 23 "$port reaches [llength $input] pins, expected its scan select alone"
+  }
+  return [get_pins -of_objects [get_cells -of_objects $input] -filter "direction == output"]
+}
+
+proc driver_cells {cell} {
+  set drivers {}
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $pin]
+    }
+  }
+  return $drivers
+}
+
+set_mode full
+set smp_root [select_output smpclk]
+set p_root [select_output pclk]
+set dsp_root [get_property [get_clocks DSPCLK] sources]
+set rate_gates [driver_cells [get_cells -of_objects $dsp_root]]
+set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+puts "clock roots: SMPCLK [get_full_name $smp_root], PCLK [get_full_name $p_root], DSPCLK [get_full_name $dsp_root]"
+puts "rate gates: [lmap gate $rate_gates {get_full_name $gate}], clock gates: [llength $gates]"
+set_dont_touch [get_cells -of_objects [list $smp_root $p_root $dsp_root]]
+set_dont_touch $gates
+
+# UNIT CLOCK GATES
+# Placement leaves the unit gates beside their enable logic, up to 1 mm from
+# the registers they clock, and their trees then start far from their sinks.
+# Each gate is moved to the median of its sinks before the tree is built.
+set block [ord::get_db_block]
+set rate_names [lmap gate $rate_gates {get_full_name $gate}]
+foreach gate $gates {
+  set name [get_full_name $gate]
+  if {$name in $rate_names} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  lassign [$inst getLocation] old_x old_y
+  $inst setDoNotTouch 0
+  $inst setLocation $x $y
+  $inst setDoNotTouch 1
+  puts [format "unit clock gates: %s moved %.0f um to the median of its %d sinks" $name \
+    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $xs]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK TREES
+clock_tree_synthesis
+report_cts -out_file $build_dir/cts/tree.rpt
+
+# RATE GATES
+# In full mode the half-rate gate is closed, and the builder hangs it on a
+# leaf of the SMPCLK tree like a register. Both gates go back onto the root
+# net, so that DSPCLK arrives alike at both rates.
+set root_net [$block findNet [get_full_name [get_nets -of_objects $smp_root]]]
+foreach gate $rate_gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {$old_net eq $root_net} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+  $inst setDoNotTouch 1
+  puts "rate gates: [get_full_name $gate] moved from [$old_net getName] to the root"
+  if {[llength [$old_net getITerms]] == 1} {
+    set buffer [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+  }
+}
+
+# The tree builder may leave a small clock without a tree.
+foreach root [list $smp_root $p_root $dsp_root] {
+  set fanout [llength [get_pins -of_objects [get_nets -of_objects $root] -filter "direction == input"]]
+  if {$fanout > $root_fanout_limit} {
+    utl::error FLW 24 "clock root [get_full_name $root] still drives $fanout pins"
+  }
+}
+
+# SHIFT MODE
+reread_after_tree $tree_modes
+read_corner_modes shift
+estimate_parasitics -placement
+
+# SCANCLK
+# In shift mode SCANCLK runs through both selects, and the short PCLK tree
+# would clock the APB side about 2 ns before the rest. Delay cells in front
+# of the PCLK select's scan input make up the difference in shift mode alone.
+set_mode full
+set p_sinks [all_registers -clock [get_clocks PCLK] -edge_triggered -clock_pins]
+set smp_sinks [all_registers -clock [get_clocks SMPCLK] -edge_triggered -clock_pins]
+set_mode shift
+set scan_input {}
+foreach pin [get_pins -of_objects [get_cells -of_objects $p_root] -filter "direction == input"] {
+  if {[llength [get_property $pin clocks]]} {
+    lappend scan_input $pin
+  }
+}
+if {[llength $scan_input] != 1} {
+  utl::error FLW 27 "SCANCLK reaches [llength $scan_input] inputs of the PCLK select"
+}
+
+proc shift_gap {scene} {
+  expr {[mean_late_arrival $scene $::smp_sinks] - [mean_late_arrival $scene $::p_sinks]}
+}
+
+# Each kind of delay cell, from the slowest, is added while the PCLK tree
+# stays ahead. Only the finest may end past the SMPCLK tree, where that
+# comes closer. A cell that fails this is taken out again.
+unset_dont_touch [get_cells -of_objects $p_root]
+set gap [shift_gap shift_slow]
+set initial $gap
+set delay_cells {}
+foreach delay_cell $scan_delay_cells {
+  while {[llength $delay_cells] < $scan_delay_cells_max} {
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $scan_input \
+      -buffer_name scanclk_delay -net_name scanclk_delay]
+    estimate_parasitics -placement
+    set next [shift_gap shift_slow]
+    set finest [expr {$delay_cell eq [lindex $scan_delay_cells end]}]
+    if {abs($next) >= abs($gap) || ($next < 0.0 && !$finest)} {
+      remove_buffers $cell
+      estimate_parasitics -placement
+      set gap [shift_gap shift_slow]
+      break
+    }
+    lappend delay_cells $cell
+    set gap $next
+  }
+}
+set_dont_touch [concat $delay_cells [get_cells -of_objects $p_root]]
+puts [format "SCANCLK: %d delay cells before %s; in shift mode the PCLK tree ends %.3f ns before the SMPCLK tree, %.3f ns at the fast corner (%.3f ns without them)" \
+  [llength $delay_cells] [get_full_name $scan_input] $gap [shift_gap shift_fast] $initial]
+
+# TIMING AFTER THE TREE
+puts "after the tree:"
+report_corner_timing cts
+
+# REPAIR
+# Setup repair keeps pin order and logic, which leaves the netlist easy to
+# prove against synthesis.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# SCAN ENABLE
+if {$scan_enabled} {
+  check_scan_enable_tree
+}
+
+# TIMING
+estimate_parasitics -placement
+puts "after repair:"
+report_corner_timing cts
+write_stage cts
