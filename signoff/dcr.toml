@@ -2,18 +2,23 @@ include = "signoff/dcr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/dcr.v"
-def = "build/final/dcr.def"
-gds = "build/final/dcr.gds"
+def = "$final/dcr.def"
+gds = "$final/dcr.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$final/sky130_sram_2kbyte_1rw1r_32x512_8.lef"                # the kit's LEF with ANTENNAGATEAREA on its inputs, written by flow/route.tcl
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$final/sky130_sram_1kbyte_1rw1r_32x256_8.lef"                # the kit's LEF with ANTENNAGATEAREA on its inputs, written by flow/route.tcl
 
 [[mode]]
 name = "full"
@@ -53,3 +58,42 @@ name = "results_valid_unreset"
 patch = "tests/faults/results_valid_unreset.patch"
 command = "make reset-x"
 says = "RESET X FAIL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "paddr[1:0] select a byte of a 32-bit register, which the specification ignores; an access starts from psel in its setup phase and ends with pready, so penable carries nothing the slave needs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_clkgen.u_smp_rst.stage1", "u_clkgen.u_smp_rst.stage2"]
+reason = "the SMPCLK reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clkgen.u_p_rst.stage1", "u_clkgen.u_p_rst.stage2"]
+reason = "the APB reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.dsp_ready", "u_clkgen.u_p_rst.stage2"]
+reason = "the DSPCLK side's end of reset into PCLK, and the PCLK reset into SMPCLK, each through a two-flop synchronizer before it clears the other half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "request payload, held from the rise of the request until the acknowledge falls, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "response, held while the acknowledge is high, taken when the synchronized acknowledge rises"
