@@ -22,8 +22,8 @@ run that covers it. Testbench runs are the ``+test=`` entries of
      - serious
      - DIV2 is a divide-by-two clock gate on SMPCLK, DSPCLK the OR of two gates
        on one root behind a single scan select; about 1.5 ns to the root.
-     - clock insertion and skew script after the clock tree (not built yet);
-       placed-clock budget in ``runs/``
+     - ``make clock-report`` (``scripts/clock_report.tcl``) after the clock
+       tree, at every corner in both rate modes
    * - Lockstep engines with the measurement burst 2,000 words after the
        reference keep the reference banks busy past the next reference window,
        so every other refresh is skipped.
@@ -57,14 +57,13 @@ run that covers it. Testbench runs are the ``+test=`` entries of
      - serious
      - Reset bypass in test mode; shift constraints hold the reset pins
        inactive.
-     - scan shift simulation (not built yet)
+     - scan shift simulation ``make scan-sim``
    * - Root selects that follow ``test_mode`` run scan capture on SCANCLK
        through paths no mode times.
      - serious
      - SCANCLK is selected only with ``test_mode`` and ``scan_en``; the
        full-rate gate is on in test mode, so mode ``full`` times capture.
-     - timing of mode ``full``; capture cycle in the scan simulation (not
-       built yet)
+     - timing of mode ``full``; capture cycle in ``make scan-sim``
    * - 40 um channels leave about 43 met2 tracks between banks for 42 to 48
        signals and the clock pins.
      - serious

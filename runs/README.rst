@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a run of the flow from a committed state. Slack is at the slow
+corner (ss_100C_1v60), hold at the fast corner (ff_n40C_1v95); area is the
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS full / half (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``r01_first_synthesis``
+     - synthesis
+     - estimate +0.10 / not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 369,279
+   * - ``r02_first_placement``
+     - global route
+     - +0.587 / +1.635 (ideal clocks)
+     - 0 / 0
+     - not run
+     - 0
+     - not run
+     - 432,019
+   * - ``r04_first_route``
+     - routed, ECO, GDS
+     - +0.663 sign-off (full); +0.607 / +0.607 flow
+     - 0 / 0
+     - +0.093 sign-off
+     - 0
+     - router 0; KLayout DRC not run
+     - 507,550
+
+The placed block is pictured in ``placed.png``. ``r03_mutants`` records
+the function sign-off's mutant run.
