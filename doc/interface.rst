@@ -175,7 +175,7 @@ Registers
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000_0004
      - 0 measurement locked, 1 reference locked, 2 idle, 3 DSPCLK at half
        rate, 4 a reference result exists
    * - 0x00C
