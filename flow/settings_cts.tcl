@@ -11,17 +11,9 @@ set tree_modes [dict keys $mode_sdc]
 set mode_sdc [dict replace $mode_sdc shift $::env(SDC_SHIFT)]
 set modes [dict keys $mode_sdc]
 
-# WIRE ESTIMATES
-# Extracted, the routed wires carry about twice the capacitance that the
-# LEF's layer values give (2.16 on signals and 2.03 on clocks at the max
-# rules, 1.93 at the nominal ones, 1.74 and 1.64 at the min ones). The
-# estimates scale the layers' capacitance by these factors, so that the tree
-# and the repairs see the delays that extraction will find.
-set wire_cap_scale [dict create ss_100C_1v60 2.1 tt_025C_1v80 1.9 ff_n40C_1v95 1.7]
-set estimate_layers {met1 met2 met3 met4 met5}
-
 # TREE
 set root_fanout_limit 16
+set root_cell_pitch 8.0                ;# um between the select, the rate gates and the OR
 
 # SCANCLK reaches the PCLK select through delay cells, slowest first, which
 # bring the PCLK tree to the SMPCLK tree in shift mode.
@@ -77,18 +69,6 @@ proc read_corner_modes {modes} {
   return $unmatched
 }
 
-proc set_estimate_rc {scene cells} {
-  set scale [dict get $::wire_cap_scale $cells]
-  foreach name $::estimate_layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set width [expr {[ord::dbu_to_microns [$layer getWidth]]}]
-    set capacitance [expr {$scale * ([$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance])}]
-    set resistance [expr {[$layer getResistance] / $width / 1000.0}]
-    set_layer_rc -layer $name -capacitance $capacitance -resistance $resistance -corner $scene
-  }
-  set_wire_rc -signal -layers {met2 met3} -corner $scene
-  set_wire_rc -clock -layers {met3 met4} -corner $scene
-}
 
 proc read_mode_sdc {mode} {
   utl::redirectStringBegin

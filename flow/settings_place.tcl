@@ -5,6 +5,11 @@
 set place_density 0.30
 set place_seed 1
 
+# PORTS
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set case_inputs {test_mode scan_en}
+set clock_inputs {smpclk pclk scanclk}
+
 # REPAIR
 set slew_margin 10
 set cap_margin 10
