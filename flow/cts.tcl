@@ -44,36 +44,22 @@ puts "rate gates: [lmap gate $rate_gates {get_full_name $gate}], clock gates: [l
 set_dont_touch [get_cells -of_objects [list $smp_root $p_root $dsp_root]]
 set_dont_touch $gates
 
-# UNIT CLOCK GATES
-# Placement leaves the unit gates beside their enable logic, up to 1 mm from
-# the registers they clock, and their trees then start far from their sinks.
-# Each gate is moved to the median of its sinks before the tree is built.
+# ROOT CELLS
+# Placement leaves the two rate gates and the OR near their enable logic,
+# some 400 um from the SMPCLK select, and the select then drives that wire
+# with a slow edge. The three cells go into the row beside the select, so
+# that the select sees short wires and DSPCLK starts at the pin.
 set block [ord::get_db_block]
-set rate_names [lmap gate $rate_gates {get_full_name $gate}]
-foreach gate $gates {
-  set name [get_full_name $gate]
-  if {$name in $rate_names} {
-    continue
-  }
-  set inst [$block findInst $name]
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  set middle [expr {[llength $xs] / 2}]
-  set x [lindex [lsort -integer $xs] $middle]
-  set y [lindex [lsort -integer $ys] $middle]
-  lassign [$inst getLocation] old_x old_y
+set select [$block findInst [get_full_name [get_cells -of_objects $smp_root]]]
+lassign [$select getLocation] select_x select_y
+set step [ord::microns_to_dbu $root_cell_pitch]
+set offset $step
+foreach cell [concat $rate_gates [get_cells -of_objects $dsp_root]] {
+  set inst [$block findInst [get_full_name $cell]]
   $inst setDoNotTouch 0
-  $inst setLocation $x $y
+  $inst setLocation [expr {$select_x + $offset}] $select_y
   $inst setDoNotTouch 1
-  puts [format "unit clock gates: %s moved %.0f um to the median of its %d sinks" $name \
-    [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [llength $xs]]
+  incr offset $step
 }
 detailed_placement
 estimate_parasitics -placement
