@@ -23,7 +23,7 @@ if {!$missed} {
   file copy -force $build_dir/eco/timing_routed.rpt $build_dir/eco/timing.rpt
   puts "eco: every mode and corner meets its target on extracted parasitics, nothing changed"
   write_stage eco
-  return
+  exit
 }
 
 # REPAIR

@@ -194,6 +194,21 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr roun
     -output_drc $build_dir/route/drc.rpt -verbose 1
 }
 
+# OPENROAD ANTENNA CHECK
+for {set round 1} {1} {incr round} {
+  set failing [openroad_antenna_pins $build_dir/route]
+  puts "antennas: OpenROAD's check fails [llength $failing] pins after [expr {$round - 1}] rounds of diodes"
+  if {![llength $failing] || $round > $openroad_rounds} {
+    break
+  }
+  puts "antennas: [add_antenna_diodes $failing $round] diodes added"
+  detailed_placement
+  global_connect
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build_dir/route/drc.rpt -verbose 1
+}
+set openroad_antenna_count [llength $failing]
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -213,6 +228,7 @@ close $in
 set report [open $build_dir/route/route.rpt w]
 puts $report "router_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
+puts $report "openroad_antenna_pins $openroad_antenna_count"
 close $report
 puts "route: $drc_count router violations, $antenna_count antenna violations"
 
