@@ -9,6 +9,8 @@ SCAN ?= 1
 BUILD := build
 BUILD_CACHE ?= /var/cache/dcr-build
 OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # build is a link into the machine's cache, where long results outlive the
 # work tree; it is made before anything writes into it.
@@ -128,7 +130,7 @@ cts: $(BUILD)/cts/dcr.odb
 # with their antenna gate areas, under build/final.
 ROUTE_COMMON := $(TREE_COMMON) flow/settings_grt.tcl flow/settings_route.tcl
 
-$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/dcr.odb flow/route.tcl $(ROUTE_COMMON) \
+$(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/dcr.odb flow/route.tcl flow/antenna_check.tcl $(ROUTE_COMMON) \
   $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
 	$(inputs_hash)
 
@@ -138,6 +140,7 @@ $(BUILD)/route/dcr.odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/dcr.odb
 	@cat $(BUILD)/route/route.rpt $(BUILD)/route/timing.rpt
 	@grep -q '^router_violations 0$$' $(BUILD)/route/route.rpt && grep -q '^antenna_violations 0$$' $(BUILD)/route/route.rpt \
+	  && grep -q '^openroad_antenna_pins 0$$' $(BUILD)/route/route.rpt \
 	  || { echo "route: violations left, see $(BUILD)/route/drc.rpt and antenna.rpt" >&2; exit 1; }
 
 # ECO
@@ -250,9 +253,68 @@ clock-report-faults: $(BUILD)/cts/dcr.odb
 	  echo "PASS moved_sink: $$(grep -m1 '^FAIL .* skew' $$log)"; \
 	fi; exit $$status
 
-# NOT BUILT YET
+# POWER SOURCES
+# The feed points of the IR analysis, at the strap ends on the die edge, are
+# written from the routed block into signoff/dcr.sources.toml, which is
+# committed. make signoff fails when the block's straps no longer match it.
+SOURCES_TOML := signoff/dcr.sources.toml
+
+SOURCES_BUILT := $(BUILD)/sources/dcr.sources.toml
+
+$(SOURCES_BUILT): $(BUILD)/eco/dcr.odb scripts/power_sources.tcl flow/settings_pdn.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) SOURCES_DEF=$(BUILD)/final/dcr.def SOURCES_OUT=$@.part \
+	  $(PNR) scripts/power_sources.tcl < /dev/null > $(@D)/sources.log 2>&1 \
+	  && test -s $@.part || { tail -n 20 $(@D)/sources.log; exit 1; }
+	mv $@.part $@
+	@grep '^power sources' $(@D)/sources.log
+
+power-sources: $(SOURCES_BUILT)
+	cp $< $(SOURCES_TOML)
+
+# SIGN-OFF
+# The block is rebuilt from synthesis to GDS and the hand-off views, then the
+# sign-off command runs every check in every mode and corner, and the
+# project's own scripts follow. Every step runs even after a failure, and
+# the run ends with a count. The block is one flat level, so its own timing
+# is the flat timing.
+SIGNOFF_DIR  := $(BUILD)/signoff/dcr
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := signoff-build signoff-sources signoff-run signoff-scan rate-switch reset-x clock-report check-floorplan
+
+.PHONY: power-sources signoff-build signoff-sources signoff-run signoff-scan
+
 signoff:
-	@echo "make $@: this stage is not built yet" >&2; exit 1
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "$$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-build:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(BUILD)/grt/dcr.odb
+	$(MAKE) --no-print-directory -k route eco gds views
+
+# The committed feed points must be those of the block just built.
+signoff-sources: $(SOURCES_BUILT)
+	@cmp $< $(SOURCES_TOML) \
+	  || { echo "$(SOURCES_TOML) differs from the straps of the block: run make power-sources"; exit 1; }
+
+signoff-run:
+	signoff run signoff/dcr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
+
+# The chain list of the place stage names the same flops in the final
+# netlist, since later stages resize flops but never rename or restitch them.
+signoff-scan:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/dcr.v \
+	  SCAN_CHAINS=$(BUILD)/place/scan_chains.txt SCAN_DIR=$(BUILD)/scan/final
 
 # CHECKS
 # Both stages are checked before the verdict, and the full logs are kept.
@@ -312,6 +374,7 @@ help:
 	@echo "cts route eco                   clock trees, routing and a repair round on extracted parasitics"
 	@echo "gds views                       final GDS, and the hand-off views under $(BUILD)/views"
 	@echo "clock-report                    insertion and skew at every corner; clock-report-faults checks the report"
-	@echo "signoff                         not built yet"
+	@echo "signoff                         rebuild to GDS, every sign-off check and the own scripts"
+	@echo "power-sources                   rewrite the IR feed points from the routed block"
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk

@@ -1,4 +1,4 @@
-include = "signoff/dcr.limits.toml"
+include = ["signoff/dcr.limits.toml", "signoff/dcr.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -37,6 +37,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# SRAM PINS
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell of
+# the kit meets. These pins are held to the 0.75 ns of the constraints.
+[[timing.macro_pin]]
+name = ["u_bank_*.u_macro/addr0*", "u_bank_*.u_macro/addr1*", "u_bank_*.u_macro/wmask0*",
+        "u_twiddle.u_macro/addr0*", "u_twiddle.u_macro/addr1*", "u_twiddle.u_macro/wmask0*",
+        "u_history.u_macro/addr0*", "u_history.u_macro/addr1*", "u_history.u_macro/wmask0*",
+        "u_avg_*.u_macro/addr0*", "u_avg_*.u_macro/addr1*", "u_avg_*.u_macro/wmask0*"]
+reason = "the kit's SRAM views set a 0.04 ns slew limit on address and mask pins that no standard cell can drive; the SDC's 0.75 ns limit holds them instead, and the read and write timing of the views is still checked at the slews they see"
 
 # FAULTS
 # Each fault is planted in a copy of the project, and the project's own
