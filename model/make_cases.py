@@ -15,6 +15,7 @@ CENTER = 1024.0                            # centerburst sample of the reference
 PEAK_FRACTION = 0.7                        # of the 14-bit full scale
 TAPER = 24                                 # raised-cosine edge of the band, in lines
 CARRIER = 0.3                              # carrier phase at the centerburst, turns
+SPUR_LEVEL = 8000                          # clipped tone of the overload cases
 
 
 def periodic(first, count, period, jitter=None, missing=(), moves=None):
@@ -38,6 +39,10 @@ def periodic(first, count, period, jitter=None, missing=(), moves=None):
 # last line that the templates hold. The jitter case takes a carrier phase at
 # which the two largest envelope words of each template differ by less than
 # the noise, so the detected peaks of the two channels move independently.
+# The late_peak case places its first measurement burst so that the first
+# search peaks on its last word, and moves the bursts 511 words late from
+# slot 3, where the reference burst is missing, so that a locked window peaks
+# on its last word and its record is invalid.
 CASES = {
     "workload": {
         "period": 8000, "first": 256, "step": 0, "avg_length": 4, "half_rate": 0,
@@ -110,6 +115,32 @@ CASES = {
         "measurement": periodic(1600, 12, 4000),
         "words": 46500, "min_records": 5,
     },
+    "late_peak": {
+        "period": 8000, "first": 256, "step": 0, "avg_length": 1, "half_rate": 0,
+        "band": (232, 535), "delay": 0.1875, "seed": 0x9B05688C, "noise_shift": 2,
+        "reference": periodic(20, 8, 8000, missing=(3,)),
+        "measurement": periodic(7488, 7, 8000, moves=((3, 511),)),
+        "words": 64500, "min_records": 4,
+    },
+}
+
+# OVERLOAD CASES
+# The measurement channel carries a tone at line spur[0], clipped to a square
+# wave, with one full-scale word at the centerburst. One-word moves of its
+# bursts turn line 512 by half a turn between refreshes, so the rotated line
+# passes the 16-bit range in both directions. Such a channel holds no
+# interferogram and so no true delay: check_model.py leaves these cases out,
+# and ci-cases compares their files with the generator's output as for every
+# other case.
+OVERLOAD_CASES = {
+    "overload": {
+        "period": 8000, "first": 384, "step": 0, "avg_length": 1, "half_rate": 0,
+        "band": (360, 663), "delay": 0.0, "seed": 0x1F83D9AB, "noise_shift": 0,
+        "spur": (512, 1 / 32),
+        "reference": periodic(20, 7, 8000),
+        "measurement": periodic(1020, 7, 8000, jitter=(0, 0, 1, 1)),
+        "words": 57500, "min_records": 6,
+    },
 }
 
 
@@ -124,6 +155,15 @@ def interferogram(band, delay, carrier):
     return (weight[None, :] * np.cos(angle)).sum(axis=1)
 
 
+def clipped_tone(line, phase):
+    sample = np.arange(2 * model.WINDOW_WORDS)
+    wave = np.cos(2.0 * np.pi * (line * sample / 2048.0 + phase))
+    samples = np.where(wave >= 0.0, SPUR_LEVEL, -SPUR_LEVEL).astype(np.int64)
+    samples[int(CENTER)] = -8192
+    samples[int(CENTER) + 1] = -8192
+    return samples
+
+
 def templates(case):
     carrier = case.get("carrier", CARRIER)
     reference = interferogram(case["band"], 0.0, carrier)
@@ -133,6 +173,8 @@ def templates(case):
         0: np.round(measurement * scale).astype(np.int64),
         1: np.round(reference * scale).astype(np.int64),
     }
+    if "spur" in case:
+        shapes[0] = clipped_tone(*case["spur"])
     for samples in shapes.values():
         if samples.min() < -8192 or samples.max() > 8191:
             raise ValueError("template outside the 14-bit range")
@@ -149,10 +191,13 @@ def config(case):
                         avg_length=case["avg_length"], half_rate=case["half_rate"])
 
 
+def stimulus(case):
+    return model.stimulus(templates(case), bursts(case), case["words"], case["seed"],
+                          case["noise_shift"])
+
+
 def simulate(case):
-    samples = model.stimulus(templates(case), bursts(case), case["words"], case["seed"],
-                             case["noise_shift"])
-    return model.run(config(case), samples, case["words"])
+    return model.run(config(case), stimulus(case), case["words"])
 
 
 def true_delay(case, detail):
@@ -199,11 +244,42 @@ def check_intent(name, case, result):
         peaks_r = {(d["reference"].peak - d["reference"].start) for d in details}
         if len(peaks_m) < 2 or len(peaks_r) < 2:
             raise ValueError(f"{name}: window peaks did not move")
+    if name == "late_peak":
+        begin, peak, level = result["captures"][0].searches[0]
+        if peak != begin + case["period"] - 1 or level < 1024:
+            raise ValueError(f"{name}: the first search does not lock on its last word")
+        late = [window for window in result["captures"][0].windows
+                if window.peak - window.start == model.WINDOW_WORDS - 1 and window.locked]
+        if not late:
+            raise ValueError(f"{name}: no locked window peaks on its last word")
+    if "spur" in case:
+        high, low = saturated_lines(case, result)
+        if not high or not low:
+            raise ValueError(f"{name}: rotated lines saturate {high} times high, {low} times low")
     if case["half_rate"] and not all((beats[0] >> 18) & 1 for beats in records):
         raise ValueError(f"{name}: half-rate flag missing")
     for beats in records:
         if any(beat == model.ALL_ONES_64 for beat in beats):
             raise ValueError(f"{name}: a record beat equals the end marker")
+
+
+def saturated_lines(case, result):
+    """Rotated line parts above and below the 16-bit range, over every measurement pass."""
+    samples = stimulus(case)
+    table = model.twiddle_table()
+    index = np.arange(model.LINE_COUNT, dtype=np.int64)
+    high = 0
+    low = 0
+    for detail in result["details"]:
+        reference = detail["ref_result"]
+        k, (xr, xi) = model.window_spectrum(samples[0], detail["window"].start, case["first"],
+                                            case["step"], table)
+        base = np.array([(reference.phase + reference.slope * int(i)) >> 8 for i in index])
+        theta = model.wrap_array(base + model.wrap_array(64 * k * detail["pass"]["delta"], 16), 16)
+        parts = np.concatenate(model.cordic_rotate(xr, xi, model.wrap_array(-theta, 16)))
+        high += int((parts > 32767).sum())
+        low += int((parts < -32768).sum())
+    return high, low
 
 
 # FILES
@@ -257,7 +333,7 @@ def history_words(result):
 
 
 def main():
-    for name, case in CASES.items():
+    for name, case in {**CASES, **OVERLOAD_CASES}.items():
         result = simulate(case)
         check_intent(name, case, result)
         write_case(name, case, result)
