@@ -360,7 +360,11 @@ $(BUILD)/place/layout.png: $(BUILD)/place/dcr.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/place/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1
 
-image: $(BUILD)/place/layout.png
+$(BUILD)/final/layout.png: $(BUILD)/eco/dcr.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/final/layout_image.log 2>&1
+
+image: $(BUILD)/place/layout.png $(BUILD)/final/layout.png
 
 clean:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check \
@@ -370,7 +374,7 @@ help:
 	@echo "synth floorplan pdn place grt   flow stages, each from the last one that changed"
 	@echo "ci-flow                         stages through global route and the floorplan check"
 	@echo "scan-sim                        shift and capture through the chains of SCAN_NETLIST"
-	@echo "image                           picture of the placed block"
+	@echo "image                           pictures of the placed and the routed block"
 	@echo "cts route eco                   clock trees, routing and a repair round on extracted parasitics"
 	@echo "gds views                       final GDS, and the hand-off views under $(BUILD)/views"
 	@echo "clock-report                    insertion and skew at every corner; clock-report-faults checks the report"

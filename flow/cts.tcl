@@ -7,7 +7,7 @@ file mkdir $build_dir/cts
 # CONSTRAINTS
 read_corner_modes $tree_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement
 
 # CLOCK ROOTS

@@ -9,7 +9,7 @@ file mkdir $build_dir/eco
 set clock_tree_built 1
 read_corner_modes $modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # EXTRACTED TIMING
 read_extracted_corners $build_dir/eco

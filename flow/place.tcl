@@ -9,8 +9,7 @@ read_timing_modes
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# conb_1 next to some cells breaks npc.2, so it keeps a site free each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
@@ -76,6 +75,23 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${name}_buffer -net_name ${name}_buffered
   puts "port buffers: $port buffered at its pin"
 }
+
+# Later repairs may remove a buffer that they did not place, so every port
+# buffer is kept from here on.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_inputs} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept"
 
 # LEGALIZATION AND REPAIR
 # Estimates and repair pass over nets that case analysis holds constant, and

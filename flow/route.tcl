@@ -141,7 +141,7 @@ check_power_grid -net VSS
 set clock_tree_built 1
 read_corner_modes $modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {

@@ -20,6 +20,11 @@ set slow_libs $::env(LAYOUT_LIBS)
 set mode_sdc [dict create full $::env(SDC_FULL) half $::env(SDC_HALF)]
 set modes [dict keys $mode_sdc]
 
+# PLACEMENT PADDING
+# conb_1 and and2_0 break npc.2 when they abut some neighbours (o21ai_0,
+# buf_1 and others), so each keeps a site free on both sides.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # ROUTING LAYERS
 set signal_layers met1-met4
 set clock_layers met3-met4
