@@ -159,7 +159,7 @@ last beat of its record, over the run's records.
        rate switch, ``CTRL.search`` with ``CTRL.avg_restart``, ``THRESHOLD``
        above every envelope, a ``PERIOD`` restart; in offset0 ``CTRL.enable``
        cleared while both channels wait and set again, then ``CTRL.search``
-       and a clear of ``CTRL.enable`` while both windows are open; test mode
+       and a clear of ``CTRL.enable`` while both windows are open; test mode with the reset pins acting directly, a shift on scanclk, then a reset and a read
    * - ``overrun``
      - overrun, overload
      - skipped windows and ``OVERRUNS``; saturated lines bit for bit
