@@ -29,9 +29,10 @@ ci-cases:
 	python3 model/make_cases.py > $(CI_DIR)/make_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-# Sign-off of the function: lock, design description, bench and mutants.
+# Sign-off of the function: lock, design description, bench, mutants and,
+# from RTL freeze on, coverage.
 ci-function:
-	signoff run signoff/dcr.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function
+	signoff run signoff/dcr.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_DIR)/function
 
 # The last netlist of the CI flow, the stitched placement, against the RTL.
 # A case that lists every reachable state code leaves x in the reference for

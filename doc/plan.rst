@@ -432,6 +432,16 @@ against the 3.5 ns limit. SMPCLK sinks share the root with DSPCLK, and the
 tree balances the two at the crossing registers (gearbox, twiddle and history
 requests, results) to within 0.6 ns at every corner.
 
+On the layout the two rate gates and the OR stand in the row beside the
+SMPCLK select, so the select drives short wires, and DSPCLK leaves the OR
+0.88 ns after the pin at the slow corner, well inside its 1.5 ns. The tree
+takes the rest. The port-1 clock pins of the SRAMs lie at the far edges of
+their macros, 2.3 to 2.9 mm from the select, and the tree builder reaches
+them in nine to ten stages of about 0.3 ns each at the slow corner, so the
+tree needs about 2.8 ns instead of 2.0. Insertion at the slow corner is
+therefore about 0.2 ns over the limit (``runs/r06_rtl_freeze.rst``). The
+typical and fast corners, and every skew limit, are met.
+
 Modes
 -----
 

@@ -159,7 +159,9 @@ last beat of its record, over the run's records.
        rate switch, ``CTRL.search`` with ``CTRL.avg_restart``, ``THRESHOLD``
        above every envelope, a ``PERIOD`` restart; in offset0 ``CTRL.enable``
        cleared while both channels wait and set again, then ``CTRL.search``
-       and a clear of ``CTRL.enable`` while both windows are open; test mode with the reset pins acting directly, a shift on scanclk, then a reset and a read
+       and a clear of ``CTRL.enable`` while both windows are open; test
+       mode with the reset pins acting directly, a shift on scanclk, then a
+       reset and a read
    * - ``overrun``
      - overrun, overload
      - skipped windows and ``OVERRUNS``; saturated lines bit for bit
@@ -181,9 +183,11 @@ Coverage
 --------
 
 The sign-off coverage check (``signoff run signoff/dcr.toml --only
-coverage``) runs every run above with line coverage and adds them up. The
-runs reach 99.7% of lines (981 of 984) and 99.6% of branches (512 of 514).
-The two points left are defaults that no input reaches:
+coverage``) runs every run above with line coverage and adds them up. In
+the whole sign-off of ``runs/r06_rtl_freeze.rst`` the runs reach 99.7% of
+lines (981 of 984) and 99.6% of branches (512 of 514). From RTL freeze on,
+CI runs the check too. The two points left are defaults that no input
+reaches:
 
 .. list-table::
    :header-rows: 1

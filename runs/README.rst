@@ -40,6 +40,23 @@ standard-cell area without macros.
      - 0
      - router 0; KLayout DRC not run
      - 507,550
+   * - ``r05_full_signoff``
+     - GDS, whole sign-off
+     - +0.785 / +1.188 sign-off
+     - 0 / 0
+     - +0.126 sign-off
+     - 0
+     - router 0; KLayout 4 (npc.2)
+     - 511,818
+   * - ``r06_rtl_freeze``
+     - GDS, whole sign-off, recorded
+     - +0.936 / +1.054 sign-off
+     - 0 / 0
+     - +0.111 sign-off
+     - 0
+     - router 0; KLayout 0
+     - 520,607
 
-The placed block is pictured in ``placed.png``. ``r03_mutants`` records
+The placed block is pictured in ``placed.png``, the routed block of run 06
+in ``routed.png``. ``r03_mutants`` records
 the function sign-off's mutant run.

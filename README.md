@@ -12,44 +12,49 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ## Targets and results
 
-The block is **not signed off**. No whole sign-off run has been made yet;
-the figures below come from the runs named, listed in `runs/README.rst`.
+The block is **not signed off**. The whole sign-off (`make signoff`) passes
+every check but the ones listed below, and the project's clock report misses
+the slow-corner insertion limit. The RTL is frozen (`runs/r06_rtl_freeze.rst`).
+Figures come from the runs named, listed in `runs/README.rst`.
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | bench, `signoff --only bench` |
+| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | `runs/r06_rtl_freeze.rst`, bench |
 | 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | bench runs `offset*` |
-| setup at ss_100C_1v60 with 5% OCV, all modes | +0.663 ns worst | `runs/r04_first_route.rst` |
-| hold at ff_n40C_1v95 | +0.093 ns worst | `runs/r04_first_route.rst` |
-| SMPCLK and DSPCLK insertion within 3.5 ns | 3.60 and 3.79 ns at the slow corner (missed); 1.98 ns typical, 1.28 ns fast | `runs/r04_first_route.rst` |
-| skew within 0.6 ns per domain and at crossings, both rate modes | 0.32, 0.37 and 0.43 ns at the slow corner | `runs/r04_first_route.rst` |
-| starting utilization 44%, 1.2:1, long side west | 43.98%, core 2,199 x 2,641 um | `runs/r02_first_placement.rst` |
-| signals on met1 to met4 | met, sign-off routing check passes | `runs/r04_first_route.rst` |
-| static IR drop within 3% per rail | not run | |
+| setup at ss_100C_1v60 with 5% OCV, all modes | +0.936 ns full, +1.054 ns half, +14.3 ns shift | `runs/r06_rtl_freeze.rst` |
+| hold at every corner | +0.111 ns worst (ff_n40C_1v95) | `runs/r06_rtl_freeze.rst` |
+| SMPCLK and DSPCLK insertion within 3.5 ns | 3.72 and 3.70 ns at the slow corner (missed); 1.99 / 2.00 ns typical, 1.32 / 1.32 ns fast | `make clock-report`, `runs/r06_rtl_freeze.rst` |
+| skew within 0.6 ns per domain and at crossings, both rate modes | 0.20, 0.28 and 0.26 ns at the slow corner | `make clock-report`, `runs/r06_rtl_freeze.rst` |
+| starting utilization 44%, 1.2:1, long side west | 43.98%, core 2,199 x 2,641 um; 45.9% routed | `runs/r06_rtl_freeze.rst` |
+| signals on met1 to met4, power on met4 and met5 | met; routing, DRC and LVS pass | `runs/r06_rtl_freeze.rst` |
+| static IR drop within 3% per rail | 0.23% (4.2 mV) fed at the strap ends, estimate | `runs/r06_rtl_freeze.rst` |
 | 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | `make rate-switch` |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL with every unit and all eight macros, the reference
-model and its cases, the self-checking testbench (twelve runs, coverage
-98% of lines and 97% of branches as measured on the bench alone, mutants
-26 of 30 and 18 of 20 caught), the rate-switch, four-state reset and scan
-shift simulations, constraints for the three modes, and the flow from
-synthesis to a routed block, GDS and hand-off views under `build/views`.
+model and its cases, the self-checking testbench (twelve runs, coverage 99.7%
+of lines and 99.6% of branches, mutants 26 of 30 and 18 of 20), gate-level
+simulation of the synthesized and the routed netlist, the rate-switch,
+four-state reset and scan shift simulations, constraints for the three modes,
+and the flow from synthesis to GDS and the hand-off views under
+`build/views`. Equivalence, crossings, timing in every mode and corner,
+electrical limits, antennas, power, IR drop, DRC and LVS pass in sign-off.
 
 Open, each listed in `signoff/pending`:
 
-- sign-off antenna check: 34 port nets on the routed block;
-- sign-off electrical check: the SRAMs' 0.04 ns pin slew limit is not yet
-  listed, `scan_en` needs its own buffer tree to the clock gates, and 74
-  ports need port buffers;
-- clock insertion at the slow corner, 0.1 to 0.3 ns over 3.5 ns.
+- clock insertion at the slow corner, about 0.2 ns over 3.5 ns. The SRAMs'
+  far clock pins need nine to ten tree stages; `runs/r05_full_signoff.rst`
+  gives the attempts.
 
-Not run yet: the whole sign-off (`make signoff` is not written), gate-level
-simulation, equivalence of the routed netlist, power, IR drop, DRC and LVS.
-RTL freeze has not been declared. The equivalence check in CI takes any
-value of the netlist where the RTL leaves a case with no default (an x in the
-reference), which is weaker than a full proof.
+Known weaknesses: DRC and LVS take the SRAMs as black boxes, and their timing
+and power rest on the kit's typical views, so those figures are estimates.
+Four of 30 mutants survive (a wake synchronizer, a redundant sequencer
+wait, a twiddle capture enable and one product bit), and two of 20 in control
+logic (a gearbox lane's completion condition, and an engine flag left without
+reset). The equivalence check in CI
+takes any value of the netlist where the RTL leaves a case with no default.
+The router's own antenna check is backed by OpenROAD's (see `tools/README.rst`).
 
 ## Layout of the repository
 
@@ -61,7 +66,7 @@ reference), which is weaker than a full proof.
 | `tb/`, `tests/` | the self-checking testbench, SRAM and cell models for simulation, test cases, the rate-switch, reset and scan shift simulations, planted faults |
 | `constraints/` | the SDC for the modes `full`, `half` and `shift` |
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
-| `scripts/` | the floorplan check, the clock report and the layout picture |
+| `scripts/` | the floorplan check, the clock report, the IR feed points and the layout pictures |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -75,8 +80,12 @@ Python 3 with NumPy do the rest. The kit is sky130A in `$PDK_ROOT`.
 
 ## Running
 
-    make ci          # the CI test command: model, cases, function sign-off, own simulations, flow to global route, equivalence, early sign-off
+    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off
     make grt         # synthesis to global route, each stage from the last one that changed
     make eco gds views   # clock tree, routing, ECO, GDS and hand-off views
+    make signoff     # rebuild to GDS, the whole sign-off and the own scripts; about 45 minutes on 8 threads
+
+The block is one flat level, so the sign-off's timing of the block is its flat
+timing and no separate flat run exists.
 
 `build/` holds every result and is never committed.
