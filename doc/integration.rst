@@ -49,11 +49,14 @@ the functional clocks at full rate.
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, on met4 and met5
-straps that end on the die edge. The chip grid must join every strap end. The
-static drop inside the block is budgeted at 3% of 1.8 V at the workload's
-power, each SRAM counted at 5 mW, with sources only at those strap ends. The
-chip's own drop adds to it.
+The block has one supply pair, ``VDD`` and ``VSS``, to which the SRAMs'
+``vccd1`` and ``vssd1`` are joined, on met4 and met5 straps that end on the
+die edge. The chip grid must join every strap end. The static drop inside the
+block is budgeted at 3% of 1.8 V at the workload's power, each SRAM counted at
+5 mW, with sources only at those strap ends (``signoff/dcr.sources.toml``).
+The sign-off of ``runs/r06_rtl_freeze.rst`` measured 0.23% (4.2 mV) at
+100.4 mW, an estimate because the SRAM views are typical only. The chip's own
+drop adds to it.
 
 Views
 -----
