@@ -61,6 +61,20 @@ The project's own scripts on this block:
    PASS full SMPCLK insertion: 1.320 ns, DSPCLK 1.321 ns   ff_n40C_1v95
    PASS skew within a domain 0.20 / 0.28 ns and at the crossings 0.26 ns at ss_100C_1v60
 
+Last, ``make signoff`` ran in a clean clone of the committed state, with an
+empty build folder and an empty ``HOME``. It rebuilt the block from
+synthesis to GDS and the views, found the same figures as
+``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcr: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff-scan: passed   rate-switch: passed   reset-x: passed   check-floorplan: passed
+   FAIL full SMPCLK insertion: 3.723 ns at u_capture.lane[0].peak_env[10]$_DFFE_PP0P_/CLK (limit 3.50)
+   FAIL full DSPCLK insertion: 3.697 ns at u_twiddle.u_macro/clk0 (limit 3.50)
+   clock-report: FAILED
+   7 passed, 1 failed
+
 Slow-corner clock insertion is the one target still missed. Run 05 gives the
 attempts and the cause. It stands in ``signoff/pending``.
 

@@ -12,9 +12,12 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off (`make signoff`) passes
-every check but the ones listed below, and the project's clock report misses
-the slow-corner insertion limit. The RTL is frozen (`runs/r06_rtl_freeze.rst`).
+The block is **not signed off**. `make signoff`, run from a clean clone,
+rebuilt the block and the sign-off command gave `SIGNOFF PASS` (31 checks,
+every mode and corner), and the project's scan shift, rate-switch, four-state
+reset and floorplan scripts passed. The project's clock report still misses
+the slow-corner insertion limit, so that run ended 7 passed, 1 failed. The
+RTL is frozen (`runs/r06_rtl_freeze.rst`).
 Figures come from the runs named, listed in `runs/README.rst`.
 
 | target (the specification's) | measured | run |
