@@ -63,13 +63,15 @@ foreach inst [$block getInsts] {
 # on the rows outside the macro keep-outs.
 set tap [$db findMaster $tap_master]
 set tap_share [expr {[ord::dbu_to_microns [$tap getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $macro_keepout_area)
-  / ($target_utilization - $tap_share)}]
 set site [$tap getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_aspect * $core_width / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set sized_area [expr {($cell_area + $macro_area - $tap_share * $macro_keepout_area)
+  / ($target_utilization - $tap_share)}]
+puts [format "outline: core for %.1f %% would be %.0f um2, frozen core %.0f um2" \
+  [expr {100 * $target_utilization}] $sized_area [expr {$core_width * $core_height}]]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 

@@ -2,6 +2,11 @@
 set target_utilization 0.44            ;# cells of the scan netlist, taps and macros over the core
 set core_aspect 1.2                    ;# height over width, long side on the west
 set core_margin 10.0
+
+# The outline is held from RTL freeze on. It is the core that 44% gave for the
+# frozen RTL, with the width a whole number of sites and the height of rows.
+set frozen_core_width 2199.26
+set frozen_core_height 2641.12
 set site_name unithd
 set utilization_tolerance 0.015
 

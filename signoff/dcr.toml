@@ -107,10 +107,3 @@ reason = "request payload, held from the rise of the request until the acknowled
 scheme = "qualified"
 from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
 reason = "response, held while the acknowledge is high, taken when the synchronized acknowledge rises"
-
-# OUTLINE
-# Held from RTL freeze on: the die that 44% starting utilization gave for the
-# frozen RTL (runs/r06_rtl_freeze.rst).
-[[goal]]
-figure = "die_area_um2"
-max = 5910300
