@@ -380,5 +380,7 @@ help:
 	@echo "clock-report                    insertion and skew at every corner; clock-report-faults checks the report"
 	@echo "signoff                         rebuild to GDS, every sign-off check and the own scripts"
 	@echo "power-sources                   rewrite the IR feed points from the routed block"
+	@echo "handoff                         delivery for the chip under $(BUILD)/handoff; handoff-check-faults checks its checks"
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk
+include handoff.mk

@@ -7,12 +7,13 @@ set views $build_dir/views
 file mkdir $views
 read_db $build_dir/final/$design.odb
 
-# ABSTRACT AND NETLIST
+# ABSTRACT AND NETLISTS
 if {$part eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
+  write_verilog -include_pwr_gnd $views/$design.pwr.v
   close [open $views/$design.lef.done w]
-  return
+  exit
 }
 
 # CORNER
@@ -46,15 +47,21 @@ set out [open $model_sdc/dcr.sdc w]
 puts $out "# constraints/dcr.sdc without set_driving_cell, written by flow/views.tcl for the timing models"
 puts -nonewline $out [join $kept "\n"]
 close $out
-file copy -force [dict get $mode_sdc full] $model_sdc/[file tail [dict get $mode_sdc full]]
+foreach mode {full shift} {
+  file copy -force [dict get $mode_sdc $mode] $model_sdc/[file tail [dict get $mode_sdc $mode]]
+}
 
+# The chip times both rate modes with the full mode's model. Shift mode has
+# a model of its own, since only it clocks the chains from scanclk.
 set clock_tree_built 1
-set_mode model
-define_scene model -mode model -liberty $libs
-read_sdc -mode model $model_sdc/[file tail [dict get $mode_sdc full]]
-set_propagated_clock [all_clocks]
-read_spef -corner model $views/$design.$part.spef
-write_timing_model -scene model -library_name ${design}_$part -cell_name $design $views/${design}_$part.lib
+foreach {mode name} [list full ${design}_$part shift ${design}_shift_$part] {
+  set_mode model_$mode
+  define_scene model_$mode -mode model_$mode -liberty $libs
+  read_sdc -mode model_$mode $model_sdc/[file tail [dict get $mode_sdc $mode]]
+  set_propagated_clock [all_clocks]
+  read_spef -corner model_$mode $views/$design.$part.spef
+  write_timing_model -scene model_$mode -library_name $name -cell_name $design $views/$name.lib
+}
 
 # CONSTRAINTS
 # Each mode's constraints as the flow reads them, port delays against this

@@ -1,0 +1,189 @@
+# HAND-OFF
+# The delivery for the chip is assembled under build/handoff from the routed
+# block, and none of it is committed. Each step empties its own folder first.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := full half shift
+HANDOFF_CHECKS := slack,power,ir
+HANDOFF_SIGNOFF := $(HANDOFF)/signoff
+
+.PHONY: handoff handoff-views handoff-reports handoff-clock handoff-scan handoff-liberty handoff-check-faults
+
+# VIEWS
+# Every view but the GDS comes from flow/views.tcl: the netlists with the
+# abstract, SPEF and both models in each corner's session, and the SDC in the
+# slow corner's.
+VIEW_NETLISTS := $(VIEWS)/dcr.v $(VIEWS)/dcr.pwr.v
+VIEW_SDC := $(HANDOFF_MODES:%=$(VIEWS)/dcr_%.sdc)
+
+$(VIEW_NETLISTS): $(VIEWS)/dcr.lef ;
+$(VIEWS)/dcr_shift_%.lib $(VIEWS)/dcr.%.spef: $(VIEWS)/dcr_%.lib ;
+$(VIEW_SDC): $(VIEWS)/dcr_ss_100C_1v60.lib ;
+
+HANDOFF_VIEWS := $(VIEWS)/dcr.gds $(VIEWS)/dcr.lef $(VIEW_NETLISTS) $(VIEW_SDC) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dcr_$(corner).lib $(VIEWS)/dcr_shift_$(corner).lib $(VIEWS)/dcr.$(corner).spef)
+
+handoff-views: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(VIEWS)/dcr.gds $(HANDOFF)/gds/
+	cp $(VIEWS)/dcr.lef $(HANDOFF)/lef/
+	cp $(VIEW_NETLISTS) $(HANDOFF)/netlist/
+	cp $(VIEW_SDC) $(HANDOFF)/sdc/
+	cp $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF)/lib/
+	cp $(filter %.spef,$(HANDOFF_VIEWS)) $(HANDOFF)/spef/
+
+# SIGN-OFF REPORTS
+# The timing and IR reports are those of the sign-off command, run on the
+# final layout for these checks alone. Its folder is kept whole.
+$(HANDOFF_SIGNOFF)/report.json: $(GDS) $(BUILD)/eco/dcr.odb $(wildcard signoff/*.toml) $(SDC_INPUTS) design.json
+	@mkdir -p $(HANDOFF)
+	@echo "signoff: $(HANDOFF_CHECKS), log in $(HANDOFF)/signoff.log"
+	@signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) -j $(THREADS) --out $(HANDOFF_SIGNOFF) \
+	  > $(HANDOFF)/signoff.log 2>&1 || { tail -n 20 $(HANDOFF)/signoff.log; exit 1; }
+	@tail -n 1 $(HANDOFF)/signoff.log
+	@test -f $@
+
+handoff-reports: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_signoff.py
+	python3 scripts/handoff_signoff.py --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(VIEW_CORNERS)"
+
+# CLOCK REPORT
+# The report is delivered with its verdicts, the slow corner's insertion miss
+# among them, so only a corner whose report did not run to its count stops
+# the hand-off. Its SPEF copies are left out.
+handoff-clock: $(BUILD)/eco/dcr.odb scripts/clock_report.tcl
+	@rm -rf $(HANDOFF)/clock
+	@$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(HANDOFF)/clock || true
+	@rm -f $(HANDOFF)/clock/*.spef
+	@for corner in $(VIEW_CORNERS); do \
+	  count=$$(grep -h '^[0-9]* failed$$' $(HANDOFF)/clock/$$corner.log) \
+	    || { echo "clock report at $$corner did not finish, see $(HANDOFF)/clock/$$corner.log"; exit 1; }; \
+	  echo "clock report at $$corner delivered: $$count"; \
+	done
+
+# SCAN CHAINS
+# Traced in the delivered netlist and held to the chain list of the place
+# stage.
+handoff-scan: $(VIEWS)/dcr.v $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
+	@rm -rf $(HANDOFF)/scan
+	@mkdir -p $(HANDOFF)/scan
+	@$(STAGE_ENV) CHAIN_NETLIST=$(VIEWS)/dcr.v CHAIN_LIST=$(BUILD)/place/scan_chains.txt CHAIN_OUT=$(HANDOFF)/scan \
+	  $(PNR) scripts/scan_chains.tcl < /dev/null > $(HANDOFF)/scan/scan_chains.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|[0-9]+ failed)' $(HANDOFF)/scan/scan_chains.log || tail -n 20 $(HANDOFF)/scan/scan_chains.log
+	@grep -q '^0 failed$$' $(HANDOFF)/scan/scan_chains.log
+
+# LIBERTY CHECK
+# Each corner's port timing is taken once from the flat block in every mode
+# and once through each model. The full mode's model stands for both rate
+# modes, and the shift model for shift.
+LIBERTY_DIR := $(HANDOFF)/liberty_check
+LIBERTY_ENV = $(STAGE_ENV) LIBERTY_OUT=$(LIBERTY_DIR) LIBERTY_LEF=$(VIEWS)/dcr.lef
+
+$(LIBERTY_DIR)/flat_%.tsv: $(VIEWS)/dcr.%.spef $(BUILD)/eco/dcr.odb scripts/liberty_check.tcl $(SDC_INPUTS)
+	@mkdir -p $(@D)
+	@$(LIBERTY_ENV) LIBERTY_CORNER=$* LIBERTY_SIDE=flat LIBERTY_SPEF=$< \
+	  $(PNR) scripts/liberty_check.tcl < /dev/null > $(@D)/flat_$*.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(@D)/flat_$*.log; exit 1; }
+
+# $(call liberty_compare,CORNER,LIBERTY,MODES,LOG)
+liberty_compare = $(LIBERTY_ENV) LIBERTY_CORNER=$(1) LIBERTY_SIDE=liberty LIBERTY_LIB=$(2) LIBERTY_MODES="$(3)" \
+  LIBERTY_FLAT=$(LIBERTY_DIR)/flat_$(1).tsv $(PNR) scripts/liberty_check.tcl < /dev/null > $(4) 2>&1
+
+handoff-liberty: $(VIEW_CORNERS:%=$(LIBERTY_DIR)/flat_%.tsv) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dcr_$(corner).lib $(VIEWS)/dcr_shift_$(corner).lib)
+	@rm -f $(LIBERTY_DIR)/compare_* $(LIBERTY_DIR)/liberty_*.log $(LIBERTY_DIR)/*_chip.v
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(call liberty_compare,$$corner,$(VIEWS)/dcr_$$corner.lib,full half,$(LIBERTY_DIR)/liberty_$$corner.log) || status=1; \
+	  $(call liberty_compare,$$corner,$(VIEWS)/dcr_shift_$$corner.lib,shift,$(LIBERTY_DIR)/liberty_shift_$$corner.log) || status=1; \
+	  for log in $(LIBERTY_DIR)/liberty_$$corner.log $(LIBERTY_DIR)/liberty_shift_$$corner.log; do \
+	    grep -q '^0 failed$$' $$log || status=1; \
+	    grep -E '^(PASS|FAIL)' $$log || tail -n 20 $$log; \
+	  done; \
+	done; exit $$status
+
+# The check must fail on a copy of the slow model with one setup arc moved
+# by 0.2 ns and on one with a hold arc taken out, and the scan check on a
+# chain list with two flops swapped.
+HANDOFF_FAULTS := $(HANDOFF)/faults
+LIBERTY_FAULT_CORNER := ss_100C_1v60
+LIBERTY_FAULT_PIN := dig_valid
+LIBERTY_FAULT_SHIFT := BEGIN { shift = 0.2 } \
+  index($$0, "pin(\"" pin "\")") { inside = 1 } \
+  inside && /timing_type : setup_rising/ { arc = 1 } \
+  arc && /values\(/ { start = 1 } \
+  start { line = $$0; out = ""; \
+    while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) + shift); \
+      line = substr(line, RSTART + RLENGTH) }; \
+    $$0 = out line } \
+  start && /\);/ { start = 0 } \
+  arc && /^      }$$/ { arc = 0; inside = 0 } \
+  { print }
+LIBERTY_FAULT_DROP := index($$0, "pin(\"" pin "\")") { inside = 1 } \
+  inside && /^      timing\(\) \{$$/ { held = $$0; next } \
+  held != "" && /related_pin/ { held = held "\n" $$0; next } \
+  held != "" && /timing_type : hold_rising/ { skip = 1; held = ""; next } \
+  held != "" { print held; held = "" } \
+  skip && /^      }$$/ { skip = 0; inside = 0; next } \
+  skip { next } \
+  { print }
+CHAIN_FAULT_SWAP := $$1 == 3 && $$2 == 5 { five = $$0; next } \
+  $$1 == 3 && $$2 == 6 { $$2 = 5; print; sub(/\t5\t/, "\t6\t", five); print five; next } \
+  { print }
+
+handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(VIEWS)/dcr_$(LIBERTY_FAULT_CORNER).lib $(VIEWS)/dcr.v \
+  $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
+	@rm -rf $(HANDOFF_FAULTS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@status=0; \
+	lib=$(VIEWS)/dcr_$(LIBERTY_FAULT_CORNER).lib; \
+	awk -v pin='$(LIBERTY_FAULT_PIN)' '$(LIBERTY_FAULT_SHIFT)' $$lib > $(HANDOFF_FAULTS)/arc_shifted.lib; \
+	awk -v pin='$(LIBERTY_FAULT_PIN)' '$(LIBERTY_FAULT_DROP)' $$lib > $(HANDOFF_FAULTS)/arc_dropped.lib; \
+	for fault in arc_shifted:over arc_dropped:missing; do \
+	  name=$${fault%%:*}; expected=$${fault##*:}; faulty=$(HANDOFF_FAULTS)/$$name.lib; log=$(HANDOFF_FAULTS)/$$name.log; \
+	  if cmp -s $$lib $$faulty; then \
+	    echo "FAIL $$name: the edit changed nothing"; status=1; continue; \
+	  fi; \
+	  if $(LIBERTY_ENV) LIBERTY_OUT=$(HANDOFF_FAULTS) LIBERTY_CORNER=$(LIBERTY_FAULT_CORNER) LIBERTY_SIDE=liberty LIBERTY_LIB=$$faulty \
+	    LIBERTY_MODES="full half" LIBERTY_FLAT=$(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv \
+	    $(PNR) scripts/liberty_check.tcl < /dev/null > $$log 2>&1; then \
+	    echo "FAIL $$name: the check passed on $$faulty"; status=1; \
+	  elif ! grep -qP "^full\t.*\t$(LIBERTY_FAULT_PIN)\t.*\t$$expected$$" $(HANDOFF_FAULTS)/compare_$$name.tsv; then \
+	    echo "FAIL $$name: no $$expected arc of $(LIBERTY_FAULT_PIN) reported"; tail -n 5 $$log; status=1; \
+	  else \
+	    echo "PASS $$name: $$(grep -m1 '^FAIL full' $$log)"; \
+	  fi; \
+	done; \
+	chains=$(HANDOFF_FAULTS)/swapped_chains.txt; log=$(HANDOFF_FAULTS)/swapped_chains.log; \
+	awk -F'\t' -v OFS='\t' '$(CHAIN_FAULT_SWAP)' $(BUILD)/place/scan_chains.txt > $$chains; \
+	if cmp -s $(BUILD)/place/scan_chains.txt $$chains; then \
+	  echo "FAIL swapped_chains: the edit changed nothing"; status=1; \
+	elif $(STAGE_ENV) CHAIN_NETLIST=$(VIEWS)/dcr.v CHAIN_LIST=$$chains CHAIN_OUT=$(HANDOFF_FAULTS)/scan \
+	  $(PNR) scripts/scan_chains.tcl < /dev/null > $$log 2>&1; then \
+	  echo "FAIL swapped_chains: the scan check passed with two flops of chain 3 swapped"; status=1; \
+	elif ! grep -q '^FAIL chain 3 differs from the list at position 5' $$log; then \
+	  echo "FAIL swapped_chains: no difference reported at chain 3, position 5"; tail -n 5 $$log; status=1; \
+	else \
+	  echo "PASS swapped_chains: $$(grep -m1 '^FAIL chain 3' $$log)"; \
+	fi; exit $$status
+
+# MANIFEST
+# Every file of the delivery with its size, checksum and the step that made
+# it, under the commit of the tree and whether that tree had changes.
+HANDOFF_MADE_BY := \
+  'gds=make gds (flow/gds.py), copied from build/views by make handoff-views' \
+  'lef=make views, VIEW_PART=abstract (flow/views.tcl)' \
+  'netlist=make views, VIEW_PART=abstract (flow/views.tcl)' \
+  'lib=make views, VIEW_PART=<corner> (flow/views.tcl)' \
+  'spef=make views, VIEW_PART=<corner> (flow/views.tcl)' \
+  'sdc=make views, VIEW_PART=ss_100C_1v60 (flow/views.tcl)' \
+  'signoff.log=signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) (make handoff)' \
+  'signoff=signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) (make handoff)' \
+  'timing=make handoff-reports (scripts/handoff_signoff.py) from the sign-off run' \
+  'ir=make handoff-reports (scripts/handoff_signoff.py) from the sign-off run' \
+  'clock=make clock-report CLOCK_DIR=$(HANDOFF)/clock (scripts/clock_report.tcl)' \
+  'scan=make handoff-scan (scripts/scan_chains.tcl)' \
+  'liberty_check=make handoff-liberty (scripts/liberty_check.tcl)'
+
+handoff: handoff-views handoff-reports handoff-clock handoff-scan handoff-liberty
+	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv $(HANDOFF_MADE_BY)
+	@sed -n 1,2p $(HANDOFF)/MANIFEST.tsv
