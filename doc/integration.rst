@@ -1,66 +1,582 @@
-Integration notes
-=================
+Wincanton-DCR integration notes
+===============================
 
-The block is one flat hard macro, ``dcr``, placed beside the acquisition hub.
-These notes give what the chip must provide and what it can expect.
+The block is one flat hard macro, ``dcr``, of 2,219.50 by 2,662.88 um in
+sky130 (sky130_fd_sc_hd cells and eight SRAM macros). It is placed with its
+west edge against the acquisition hub, which drives the digitizer port, the
+APB port and both functional clocks, and takes the results. The block is not
+signed off yet, because its SMPCLK and DSPCLK trees miss the 3.5 ns insertion
+limit at the slow corner by about 0.2 ns, as ``signoff/pending`` lists. These
+notes give what the chip must provide and what it can expect at the block's
+edge.
 
-Pins
-----
+Every figure below was read on the routed block of run 06
+(``runs/r06_rtl_freeze.rst``). That block is also the layout of commit
+8065d1d, whose only later flow change makes the floorplan hold the frozen
+core without changing its database. The figures come from four sources:
 
-All 208 functional pins are on the west edge, in the hub's order from north to
-south: the APB port (``pclk``, ``presetn``, ``psel``, ``penable``,
-``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``),
-then ``smpclk``, ``smp_rst_n``, ``dig_valid`` and ``dig_data``, then the
-results port (``res_valid``, ``res_ready``, ``res_data``). The exact order is
-written once in ``flow/pins.tcl`` and held by ``scripts/check_floorplan``. The
-test pins (``scanclk``, ``scan_en``, ``test_mode``, ``scan_in``,
-``scan_out``) are on the south edge. Signal pins are on met3 (west) and met2
-(south).
+- The sign-off of run 06 is the whole sign-off on that block, recorded in
+  ``runs/signoff.csv``.
+- The clock report is ``make clock-report`` on that block, with one log per
+  corner under ``build/clock``.
+- The port timing run is static timing of that block by the router at each
+  corner in the ``full`` mode, with that mode's constraints (5% OCV
+  included) and the parasitics that the clock report extracted. It was run
+  read-only for these notes and is not a make target.
+- Pins and straps are measured on the routed DEF, ``build/final/dcr.def``.
+
+The slow-corner insertion is still open, so the block will be rebuilt. The
+figures that come from the clock report, the port timing run and the
+sign-off's clock arrivals will then be measured again.
+
+Outline and pins
+----------------
+
+The die is 2,219.50 x 2,662.88 um with its origin at the south-west corner,
+and the core 2,199.26 x 2,641.12 um inside a 10 um margin (sign-off of run
+06). All 208 functional pins are on the west edge on met3, and the 35 test
+pins on the south edge on met2. A met3 pin is 0.80 um deep and 0.30 um wide,
+a met2 pin 0.49 um deep and 0.14 um wide, both on the die edge.
+
+The pins of each edge are spread evenly over their stretch and snapped to the
+layer's tracks. Neighbours on the west edge are therefore 18 or 19 met3 tracks
+apart (12.24 or 12.92 um, 12.67 um on average), and on the south edge 26 or
+27 met2 tracks apart (11.96 or 12.42 um, 12.35 um on average). Buses run from
+their highest bit down, north to south on the west edge and west to east on
+the south edge. The positions below are pin centres measured on the routed
+DEF. The floorplan and placed DEFs hold the same positions.
+
+West edge, x = 0, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first pin, y (um)
+     - last pin, y (um)
+   * - APB control
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``
+     - 2,642.82
+     - 2,592.50
+   * - APB address
+     - ``paddr[11]`` to ``paddr[0]``
+     - 2,579.58
+     - 2,440.18
+   * - APB write data
+     - ``pwdata[31]`` to ``pwdata[0]``
+     - 2,427.26
+     - 2,034.90
+   * - APB read data
+     - ``prdata[31]`` to ``prdata[0]``
+     - 2,021.98
+     - 1,628.94
+   * - APB response
+     - ``pready``, ``pslverr``
+     - 1,616.70
+     - 1,603.78
+   * - sample clock and reset
+     - ``smpclk``, ``smp_rst_n``
+     - 1,590.86
+     - 1,578.62
+   * - digitizer
+     - ``dig_valid``, then ``dig_data[55]`` to ``dig_data[0]``
+     - 1,565.70
+     - 856.46
+   * - results handshake
+     - ``res_valid``, ``res_ready``
+     - 843.54
+     - 830.62
+   * - results data
+     - ``res_data[63]`` to ``res_data[0]``
+     - 818.38
+     - 20.06
+
+South edge, y = 0, from west to east, inside the west band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first pin, x (um)
+     - last pin, x (um)
+   * - test control
+     - ``scanclk``, ``scan_en``, ``test_mode``
+     - 20.01
+     - 44.85
+   * - chain inputs
+     - ``scan_in[15]`` to ``scan_in[0]``
+     - 57.27
+     - 242.19
+   * - chain outputs
+     - ``scan_out[15]`` to ``scan_out[0]``
+     - 254.61
+     - 439.99
+
+The hub's order is written once, as ``west_pin_order`` and
+``south_pin_order`` in ``flow/pins.tcl``, from which the floorplan places the
+pins. ``scripts/check_floorplan.tcl`` (``make check-floorplan``, run in CI at
+the floorplan and at the placement) fails when a pin leaves its edge, its
+layer or its place in those lists, and ``make check-floorplan-faults`` shows
+it failing on a DEF with a moved pin. It passed on the block of run 06.
+
+The abstract obstructs every layer from li1 to met5 over the whole block, so
+no chip wiring can cross it. The timing takes every input as driven by a
+sky130_fd_sc_hd__buf_4 and every output as loaded with 10 fF, and every port
+has a buffer beside its pin.
 
 Clocks
 ------
 
-- ``smpclk`` is the digitizer's forwarded 80 MHz clock. The digitizer data is
-  timed against this pin: it may change from 1.2 ns and is stable by 5.6 ns
-  after each rise. The hub must route ``smpclk`` and ``dig_data`` as a matched
-  group.
-- ``pclk`` is 50 MHz and asynchronous to ``smpclk``.
-- ``scanclk`` is used only in scan shift, at 25 MHz.
-- The results port and ``res_ready`` are timed against the mean SMPCLK arrival
-  at the block's port registers, with a 5.0 ns output and input budget. The
-  APB port has a 10 ns budget against PCLK.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - the hub provides
+     - relation
+     - setup / hold uncertainty in the timing
+   * - ``smpclk``
+     - 80 MHz (12.5 ns), 6.25 ns high
+     - forwarded by the digitizer with ``dig_data`` and ``dig_valid``, and
+       the clock of the results port
+     - 0.375 / 0.05 ns
+   * - ``pclk``
+     - 50 MHz (20 ns), 10 ns high
+     - asynchronous to ``smpclk`` and ``scanclk``
+     - 0.6 / 0.05 ns
+   * - ``scanclk``
+     - 25 MHz (40 ns), 20 ns high, in scan shift only
+     - held low outside shift
+     - 1.2 / 0.05 ns
+
+DIV2 and DSPCLK are made inside the block from SMPCLK, so full and half rate
+look the same at every pin. The SRAMs' read data follows the falling clock
+edge, and a DSPCLK pulse is always one whole SMPCLK pulse, so the high phase
+of ``smpclk`` matters as much as its period. The hub's jitter and duty-cycle
+error together must fit inside the uncertainty in the table.
+
+Insertion delay from the pin, range over the sinks of each clock, without
+derates (clock report, limit 3.5 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - SMPCLK
+     - 1,670
+     - 3.526 to 3.723
+     - 1.882 to 1.988
+     - 1.241 to 1.320
+   * - DSPCLK, full rate
+     - 4,213
+     - 3.421 to 3.697
+     - 1.823 to 1.997
+     - 1.195 to 1.321
+   * - DSPCLK, half rate
+     - 4,213
+     - 3.403 to 3.679
+     - 1.813 to 1.987
+     - 1.189 to 1.314
+   * - PCLK
+     - 89
+     - 1.267 to 1.273
+     - 0.689 to 0.697
+     - 0.470 to 0.477
+   * - skew at the SMPCLK and DSPCLK crossings, full / half rate
+     - 1,976
+     - 0.259 / 0.277
+     - 0.150 / 0.160
+     - 0.120 / 0.126
+
+The port budgets below are referred to the mean clock arrival at the port
+registers, which the sign-off of run 06 measured as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - SMPCLK
+     - 574
+     - 3.594
+     - 1.957
+     - 1.300
+   * - PCLK
+     - 80
+     - 1.283
+     - 0.704
+     - 0.481
+   * - SCANCLK, shift mode
+     - 680
+     - 5.014
+     - 2.721
+     - 1.798
+
+Port timing
+-----------
+
+``dig_data`` and ``dig_valid`` are timed against the rise of ``smpclk`` at the
+block's pin, because the digitizer forwards the clock with the data. At the
+pins the data may change no sooner than 1.2 ns and is stable by 5.6 ns after
+each rise. The hub must therefore route ``smpclk``, ``dig_valid`` and
+``dig_data`` as one matched group and hold that window at the block's edge.
+Every other budget is referred to the mean clock arrival at the block's port
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - setup slack ss / tt / ff (ns)
+     - hold slack ss / tt / ff (ns)
+   * - ``dig_data``, ``dig_valid``
+     - change from 1.2 ns, stable by 5.6 ns after the ``smpclk`` pin
+     - 3.126 / 5.075 / 5.595
+     - 2.268 / 1.715 / 1.553
+   * - ``res_data``, ``res_valid``
+     - 5.0 ns output delay, SMPCLK
+     - 5.229 / 6.143 / 6.505
+     - 0.986 / 0.491 / 0.299
+   * - ``res_ready``
+     - 5.0 ns input delay, SMPCLK
+     - 1.054 / 3.985 / 5.106
+     -
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - 10 ns input delay, PCLK
+     - 5.644 / 7.454 / 8.127
+     - 1.374 / 0.719 / 0.438
+   * - ``prdata``, ``pready``, ``pslverr``
+     - 10 ns output delay, PCLK
+     - 7.414 / 8.386 / 8.760
+     - 1.194 / 0.590 / 0.359
+
+The slacks are the sign-off's of run 06, worst over the ports of each row, and
+the ``half`` mode gives the same figures. The sign-off reports the worst hold
+path of each endpoint, and none of those starts at ``res_ready``, so its hold
+slack is left open.
+
+From the digitizer slacks we derive the window that the block would still
+accept, a change of ``dig_data`` between 1.2 ns less the hold slack and
+5.6 ns plus the setup slack after the ``smpclk`` rise at the pin. That is
+-1.07 to 8.73 ns at the slow corner, -0.52 to 10.68 ns typical and -0.35 to
+11.20 ns fast, so -0.35 to 8.73 ns over all corners. The hub must still meet
+the 1.2 and 5.6 ns of the specification, and the margin is for its own skew
+between clock and data.
+
+Seen from the pins, a result leaves later than the clock by the SMPCLK
+insertion delay, the register's clock-to-output delay and the route to the
+pin. On the slowest path at ss_100C_1v60 (``res_data[5]``) the clock reaches
+the register 3.71 ns after the ``smpclk`` pin, its output switches at 4.53 ns
+and the pin at 5.60 ns. The port timing run measured, with 5% OCV, when the
+outputs change at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``res_data``, ``res_valid``, after the ``smpclk`` rise (ns)
+     - ``prdata``, ``pready``, ``pslverr``, after the ``pclk`` rise (ns)
+   * - ss_100C_1v60
+     - 4.44 to 5.60
+     - 2.46 to 3.32
+   * - tt_025C_1v80
+     - 2.37 to 2.96
+     - 1.30 to 1.73
+   * - ff_n40C_1v95
+     - 1.56 to 1.93
+     - 0.86 to 1.13
+
+A beat launched at one ``smpclk`` rise is therefore stable at the pins from
+5.60 ns after that rise to 4.44 ns after the next one at the slow corner, and
+from 1.93 ns to 1.56 ns after the next one at the fast corner. The hub samples
+it inside that window with its own clock. ``res_ready`` must reach the pin no
+later than 5.0 ns after the mean SMPCLK arrival, which we derive as 8.59 ns
+after the ``smpclk`` rise at the pin at the slow corner, 6.96 ns typical and
+6.30 ns fast, and it must not change before that mean arrival. It has the
+least setup slack of any input.
 
 Resets
 ------
 
-``smp_rst_n`` and ``presetn`` may be asserted at any time and are
-synchronized inside the block. Each resets its own domain alone, as
-``doc/interface.rst`` states. In test mode both must be held high during
-shift.
+``smp_rst_n`` resets the SMPCLK and DSPCLK logic, the configuration registers
+with it. ``presetn`` resets the APB side alone. Each is asserted
+asynchronously and released through a two-flop synchronizer, so its clock
+must run for the release to take effect. The two releases may come in either
+order.
 
-Test
-----
+At power-up:
 
-``test_mode`` is static: low in the application, high for scan. With
-``test_mode`` and ``scan_en`` high the block shifts on ``scanclk`` through
-sixteen chains. With ``test_mode`` high and ``scan_en`` low, capture runs on
-the functional clocks at full rate.
+1. Start ``smpclk`` and ``pclk``, and hold ``test_mode``, ``scan_en`` and
+   ``scanclk`` low.
+2. Assert ``smp_rst_n`` and ``presetn``. The four-state reset simulation of
+   run 06 (``make reset-x``) holds both low for 200 ns with the clocks
+   running, and finds ``pready``, ``pslverr``, ``res_valid`` and ``scan_out``
+   known from 1 ns after the assertion on.
+3. Release both.
+4. Read ``ID`` until it returns 0x4443_5201 without ``pslverr``. Until the
+   DSPCLK reset has been released every access ends at once with ``pslverr``
+   and changes nothing.
+5. Load the twiddle table, which has no reset value and is written only over
+   APB, then write the configuration and set ``CTRL.enable``.
+
+A reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - SMPCLK and DSPCLK side
+     - APB side
+     - first access after the release
+   * - ``smp_rst_n`` alone
+     - every register returns to reset, the configuration and the record
+       buffer included, the digitizer input is ignored and ``res_valid`` is
+       low throughout
+     - an access in progress ends with ``pslverr``
+     - ends at once with ``pslverr`` until the DSPCLK reset is released, and
+       completes normally after that, when the configuration must be written
+       again
+   * - ``presetn`` alone
+     - the configuration and the processing continue
+     - returns to reset and the access in flight ends. A write that the
+       SMPCLK side has already taken is carried out whole, and one that it
+       has not taken is dropped
+     - completes normally
+
+The full rules are in *Wincanton-DCR interface*, sections *APB access* and
+*Where requests meet*. While ``test_mode`` is high each domain takes its reset
+straight from its pin, so both resets must be held high during scan shift.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, to which the SRAMs'
-``vccd1`` and ``vssd1`` are joined, on met4 and met5 straps that end on the
-die edge. The chip grid must join every strap end. The static drop inside the
-block is budgeted at 3% of 1.8 V at the workload's power, each SRAM counted at
-5 mW, with sources only at those strap ends (``signoff/dcr.sources.toml``).
-The sign-off of ``runs/r06_rtl_freeze.rst`` measured 0.23% (4.2 mV) at
-100.4 mW, an estimate because the SRAM views are typical only. The chip's own
-drop adds to it.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The SRAMs'
+``vccd1`` and ``vssd1`` and the cells' supply and well pins are joined to
+them inside the block. The grid is met1 rails under met4 vertical and met5
+horizontal straps. The straps run out to the die edge and end there as
+supply pins, and those ends are the only places where the chip grid can feed
+the block:
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes the GDS, LEF, Liberty for each corner, the netlist,
-SPEF and an SDC for each mode (``full``, ``half``, ``shift``). Liberty
-figures that rest on the SRAMs' typical-only view are estimates.
+   * - layer
+     - width
+     - ends on
+     - straps per net
+     - ``VDD`` centres (um)
+     - ``VSS`` centres (um)
+   * - met4
+     - 1.6 um
+     - south and north edges
+     - 61
+     - x = 18.12 + 36 k, k = 0 to 60
+     - x = 36.12 + 36 k, k = 0 to 60
+   * - met5
+     - 3.2 um
+     - west and east edges
+     - 44
+     - y = 30.88 + 60 k, k = 0 to 43
+     - y = 60.88 + 60 k, k = 0 to 43
+
+Each net thus has 210 strap ends, 122 on met4 and 88 on met5, with ``VDD``
+and ``VSS`` alternating 18 um apart on met4 and 30 um apart on met5. The
+chip grid must join every end, for example with rails outside the block on
+met5 along the north and south edges and on met4 along the west and east
+edges. The IR analysis takes all 210 ends of each net as ideal sources. They
+are listed in ``signoff/dcr.sources.toml``, which ``make power-sources``
+writes from the routed block and ``make signoff`` compares with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - power
+     - source
+   * - full rate, workload (SMPCLK 12.5 ns, PCLK 20 ns), tt_025C_1v80
+     - 100.4 mW, of which 27.5 mW in standard cells (clock 8.6, sequential
+       10.6, combinational 8.3) and 72.9 mW in the eight SRAMs (estimate)
+     - sign-off of run 06
+   * - half rate
+     - not measured
+     - no workload at half rate has been run for power
+   * - scan shift
+     - not measured
+     -
+
+At 1.8 V the full-rate figure gives 55.8 mA on each rail (derived). The SRAM
+share is the kit's typical-only Liberty power plus the specification's 5 mW
+for each macro, so it and everything derived from it are estimates. The
+activity comes from a simulation without cell delays, which leaves glitch
+power out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop
+     - at
+     - run
+   * - ``VDD``
+     - 4.14 mV (0.230%)
+     - ``u_avg_im``
+     - sign-off of run 06, at 100.4 mW
+   * - ``VSS``
+     - 4.22 mV (0.235%)
+     - ``u_avg_re``
+     - sign-off of run 06, at 100.4 mW
+
+The specification allows 3% of 1.8 V (54 mV) on each rail, and the drop in
+the block adds to the drop in the chip grid. The block takes its measured
+0.235% (4.22 mV), which leaves 2.765% (49.8 mV) on each rail for the chip grid
+from its supply to the strap ends. The block's share rests on the SRAM
+estimate and will be measured again with the rebuilt block.
+
+Test
+----
+
+Every functional flop is a scan flop, 5,956 in all, on sixteen chains that
+are split by clock domain and stitched by placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The place stage writes the chain list,
+``build/place/scan_chains.txt``, one flop a line in shift order, and the final
+netlist keeps the same flops in the same order. The counts below are from
+that list for the block of run 06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain in function
+     - flops per chain
+     - flops
+   * - 0 to 10
+     - DSPCLK
+     - 382 on chains 0, 1, 3, 5, 7 and 9, 381 on the others
+     - 4,197
+   * - 11
+     - PCLK
+     - 89
+     - 89
+   * - 12 to 15
+     - SMPCLK
+     - 418 on chains 12 and 14, 417 on 13 and 15
+     - 1,670
+
+The longest chain has 418 flops, so a load or an unload takes 418 ``scanclk``
+cycles, 16.72 us at 25 MHz.
+
+``test_mode`` is static. It is tied low in the application and held high for
+the whole test. A test runs as follows:
+
+- Shift with ``test_mode`` and ``scan_en`` high. The scan selects then pass
+  ``scanclk``, at 25 MHz at most, to every flop, while ``smpclk`` and
+  ``pclk`` are held low. ``scan_in`` and ``scan_out`` have 10 ns input and
+  output budgets against the mean SCANCLK arrival at the port registers.
+- Capture with ``test_mode`` high and ``scan_en`` low. The tester applies one
+  ``smpclk`` pulse in a cycle of the functional period (12.5 ns, 6.25 ns
+  high), which captures chains 0 to 10 and 12 to 15, because ``test_mode``
+  forces the full-rate clock gate open and DSPCLK follows SMPCLK. Chain 11
+  captures on one ``pclk`` pulse in a 20 ns cycle.
+- Change ``scan_en`` only while every clock is low, because the scan selects
+  switch the clock source on it.
+
+Paths between PCLK and SMPCLK are bounded but have no hold check, so a
+pattern that pulses ``pclk`` and ``smpclk`` together must not rely on the
+flops at the receiving end of those crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test mode
+     - case
+     - clocks
+     - timed by
+     - worst figure
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1, both resets 1
+     - SCANCLK 40 ns
+     - the sign-off, mode ``shift``
+     - setup +14.305 ns (ss_100C_1v60), hold +0.111 ns (ff_n40C_1v95), sign-off
+       of run 06
+   * - capture
+     - ``test_mode`` 1, ``scan_en`` 0
+     - SMPCLK 12.5 ns with DSPCLK equal to it, PCLK 20 ns
+     - the flow's capture-mode timing report
+     - not yet reported
+
+The sign-off's ``full`` mode has the capture clocks but holds ``test_mode``
+low, so the flow times capture in a mode of its own. The scan shift
+simulation of ``make signoff`` in run 06 loaded, captured and unloaded every
+chain of the final netlist with unit delays: 16 chains, 1,260 shifted bits,
+5,956 loaded flops and 207 captured values as expected.
+
+Hand-off package
+----------------
+
+``make handoff`` builds the block's views from the routed block into
+``build/handoff``, with a manifest that lists every file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - content
+   * - layout
+     - GDS of the block, merged with the kit's cell and SRAM layouts
+   * - abstract
+     - LEF with the signal pins, the straps as supply pins and the
+       obstruction on every layer
+   * - timing models
+     - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The ``full``
+       model stands for both rate modes, and shift mode has a model of its
+       own at each corner
+   * - netlists
+     - Verilog without and with supply pins
+   * - parasitics
+     - SPEF for each corner, extracted with the kit's max, nominal and min
+       rules
+   * - constraints
+     - SDC for ``full``, ``half`` and ``shift``, written by the flow with the
+       port budgets referred to a port register of this layout, so that they
+       need no other file
+   * - reports
+     - timing for each mode and corner, static IR drop for ``VDD`` and
+       ``VSS``, the clock report for each corner and the scan chain list
+
+``make views`` writes the views alone, without reports, under
+``build/views``.
+
+Known limitations and estimates
+-------------------------------
+
+- Clock insertion at ss_100C_1v60 is 3.72 ns on SMPCLK and 3.70 ns on DSPCLK,
+  over the 3.5 ns limit (clock report, listed in ``signoff/pending``). The
+  tables from the clock report, the port timing run and the sign-off's clock
+  arrivals will change with the rebuilt block.
+- The SRAMs have typical-only timing views (1.8 V, 25 C), used at every
+  corner with a 10% derate. Every path through an SRAM, and the block's
+  Liberty models, are estimates.
+- The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
+  meets. Those pins are held to the constraints' 0.75 ns instead.
+- SRAM power is the kit's Liberty power plus the specification's 5 mW for
+  each macro, so the power and the IR drop are estimates. Glitch power is left
+  out, and no half-rate or shift power has been measured.
+- DRC and LVS take the SRAMs as black boxes, so their insides rest on the
+  kit's own layouts.
+- The Liberty models leave out the path exceptions that name a ``-through``
+  or ``-to`` point (the bounds on ``scan_out`` and on the PCLK crossings), so
+  they can be tighter than the block.
+- Capture in test mode has no timing figure until the flow's capture-mode
+  report runs.
+- The result and APB output windows come from the port timing run, which is
+  not a make target. The slacks and clock arrivals come from the sign-off.
+- The GDS holds standard-cell fill but no metal density fill.
