@@ -111,8 +111,9 @@ grt: $(BUILD)/grt/dcr.odb
 # From the tree on, every stage times the shift mode too, at the slow and the
 # fast corner.
 SDC_SHIFT ?= constraints/dcr_shift.sdc
+SDC_CAPTURE ?= constraints/dcr_capture.sdc
 CELL_LIB_FAST := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export SDC_SHIFT
+export SDC_SHIFT SDC_CAPTURE
 TREE_COMMON := $(FLOW_COMMON) flow/settings_cts.tcl
 
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/dcr.odb flow/cts.tcl $(TREE_COMMON) \

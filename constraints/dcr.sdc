@@ -6,8 +6,8 @@ if {[info exists ::env(DCR_MODE)]} {
 if {[info exists ::DCR_MODE]} {
   set mode $::DCR_MODE
 }
-if {$mode ni {full half shift}} {
-  error "DCR_MODE must be full, half or shift, not '$mode'"
+if {$mode ni {full half shift capture}} {
+  error "DCR_MODE must be full, half, shift or capture, not '$mode'"
 }
 
 set scan_free 0
@@ -36,7 +36,7 @@ if {$mode eq "shift"} {
   # DSPCLK comes through the OR from the gate that the mode opens. It follows
   # that gate combinationally, so its latency is never traced through the
   # enable registers.
-  if {$mode eq "full"} {
+  if {$mode in {full capture}} {
     create_generated_clock -name DSPCLK -source [get_ports smpclk] -master_clock SMPCLK \
       -divide_by 1 -combinational $dsp_root
   } else {
@@ -55,12 +55,20 @@ if {$mode eq "shift"} {
   # the tester holds inactive while it shifts.
   set_case_analysis 1 [get_ports smp_rst_n]
   set_case_analysis 1 [get_ports presetn]
+} elseif {$mode eq "capture"} {
+  # Scan capture: test_mode forces the full-rate gate open, so DSPCLK is
+  # SMPCLK, and the scan selects pass smpclk and pclk while scan_en is low.
+  # The tester holds both reset pins inactive, as it does in shift.
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports smp_rst_n]
+  set_case_analysis 1 [get_ports presetn]
+  set_case_analysis 0 $gate_half
 } else {
   # Functional modes: the scan selects pass smpclk and pclk.
   set_case_analysis 0 [get_ports test_mode]
 
-  # scan_en is low in both functional modes, and full mode also stands for
-  # scan capture, which runs on the functional clocks. A layout run may set
+  # scan_en is low in both functional modes. A layout run may set
   # DCR_SCAN_FREE to 1 to leave scan_en free, so that the shift paths get
   # their hold repair along with the functional ones.
   if {!$scan_free} {
@@ -84,7 +92,7 @@ if {$mode eq "shift"} {
   set_clock_uncertainty -setup 0.375 [get_clocks SMPCLK]
   set_clock_uncertainty -setup 0.75 [get_clocks DIV2]
   set_clock_uncertainty -setup 0.6 [get_clocks PCLK]
-  if {$mode eq "full"} {
+  if {$mode in {full capture}} {
     set_clock_uncertainty -setup 0.375 [get_clocks DSPCLK]
   } else {
     set_clock_uncertainty -setup 0.75 [get_clocks DSPCLK]
@@ -167,8 +175,10 @@ if {$mode eq "shift"} {
 
   # The reset pins assert asynchronously and reach only the reset
   # synchronizers, which release them on the clock, so their delay is bounded
-  # and not timed.
-  set reset_pins [get_ports {smp_rst_n presetn}]
-  set_max_delay 10.0 -ignore_clock_latency -from $reset_pins
-  set_false_path -hold -from $reset_pins
+  # and not timed. In capture they are held.
+  if {$mode ne "capture"} {
+    set reset_pins [get_ports {smp_rst_n presetn}]
+    set_max_delay 10.0 -ignore_clock_latency -from $reset_pins
+    set_false_path -hold -from $reset_pins
+  }
 }

@@ -102,7 +102,7 @@ foreach root [list $smp_root $p_root $dsp_root] {
 
 # SHIFT MODE
 reread_after_tree $tree_modes
-read_corner_modes shift
+read_corner_modes {shift capture}
 estimate_parasitics -placement
 
 # SCANCLK

@@ -5,10 +5,10 @@
 set corner_cells [dict create slow ss_100C_1v60 fast ff_n40C_1v95]
 set corners [dict keys $corner_cells]
 
-# The trees are built in the functional modes. Shift mode is timed from the
-# tree on, so that its paths get their hold repair.
+# The trees are built in the functional modes. Shift and scan capture are
+# timed from the tree on, so that their paths get their hold repair.
 set tree_modes [dict keys $mode_sdc]
-set mode_sdc [dict replace $mode_sdc shift $::env(SDC_SHIFT)]
+set mode_sdc [dict replace $mode_sdc shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)]
 set modes [dict keys $mode_sdc]
 
 # TREE
