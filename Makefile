@@ -59,7 +59,7 @@ SCAN_SCRIPTS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 FORCE:
 .PHONY: FORCE floorplan pdn place grt cts route eco gds views signoff ci-flow check-floorplan check-floorplan-faults \
-  scan-sim image clean help
+  scan-sim image clean help clock-breakdown
 
 # FLOORPLAN
 $(BUILD)/floorplan/inputs.sha: FORCE $(NETLIST) flow/floorplan.tcl flow/settings_floorplan.tcl \
@@ -218,6 +218,15 @@ clock-report: $(BUILD)/eco/dcr.odb
 	  grep -E '^(PASS|FAIL|NOT CHECKED|INFO|[0-9]+ failed)' $$log || tail -n 20 $$log; \
 	done; exit $$status
 
+# Stage by stage from the pin to the latest SMPCLK and DSPCLK sinks at the
+# slow corner, with the macro clock pins and the depth behind each clock gate.
+clock-breakdown: $(BUILD)/eco/dcr.odb scripts/clock_breakdown.tcl
+	@mkdir -p $(CLOCK_DIR)
+	$(STAGE_ENV) CLOCK_CORNER=ss_100C_1v60 CLOCK_DEF=$(CLOCK_DEF) BREAKDOWN_OUT=$(CLOCK_DIR)/breakdown.txt \
+	  $(PNR) scripts/clock_breakdown.tcl < /dev/null > $(CLOCK_DIR)/breakdown.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_DIR)/breakdown.log; exit 1; }
+	@grep 'latest sink' $(CLOCK_DIR)/breakdown.txt
+
 # The report must fail with its limits lowered, and on a tree where one
 # crossing register of DSPCLK takes its clock straight from the smpclk pin.
 CLOCK_FAULT_DEF ?= $(BUILD)/cts/dcr.def
@@ -365,7 +374,11 @@ $(BUILD)/final/layout.png: $(BUILD)/eco/dcr.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/final/layout_image.log 2>&1
 
-image: $(BUILD)/place/layout.png $(BUILD)/final/layout.png
+$(BUILD)/final/clock.png: $(BUILD)/eco/dcr.odb scripts/clock_image.tcl
+	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/clock_image.tcl > $(BUILD)/final/clock_image.log 2>&1
+
+image: $(BUILD)/place/layout.png $(BUILD)/final/layout.png $(BUILD)/final/clock.png
 
 clean:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check \
@@ -379,6 +392,7 @@ help:
 	@echo "cts route eco                   clock trees, routing and a repair round on extracted parasitics"
 	@echo "gds views                       final GDS, and the hand-off views under $(BUILD)/views"
 	@echo "clock-report                    insertion and skew at every corner; clock-report-faults checks the report"
+	@echo "clock-breakdown                 stages to the latest SMPCLK and DSPCLK sinks at the slow corner"
 	@echo "signoff                         rebuild to GDS, every sign-off check and the own scripts"
 	@echo "power-sources                   rewrite the IR feed points from the routed block"
 	@echo "handoff                         delivery for the chip under $(BUILD)/handoff; handoff-check-faults checks its checks"
