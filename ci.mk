@@ -35,8 +35,8 @@ ci-function:
 	signoff run signoff/dcr.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_DIR)/function
 
 # The last netlist of the CI flow, the stitched placement, against the RTL.
-# A case that lists every reachable state code leaves x in the reference for
-# the codes that are never reached, and the netlist may take any value there.
+# Branches that leave a register unassigned put x into the reference, always
+# behind a hold path, and the netlist may take any value there.
 ci-equiv: $(BUILD)/place/dcr.odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/place/dcr.v EQUIV_GOLDEN_X=dont_care \
 	  EQUIV_DIR=$(CI_DIR)/equiv

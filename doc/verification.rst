@@ -97,7 +97,8 @@ may not be free. That range is 5,100 to 6,300 DSP cycles after the previous
 close of the channel, and it ends at 6,900 when the other channel closed from
 700 DSP cycles before to 4 after that close.
 
-Two cases aim at corners of the capture and of the correction unit:
+Three cases aim at corners of the capture, the gearbox and the correction
+unit:
 
 - ``late_peak`` places the first measurement burst so that the first search
   peaks on its last word, and from slot 3 moves the bursts 511 words late, so
@@ -110,6 +111,13 @@ Two cases aim at corners of the capture and of the correction unit:
   refreshes and downwards in others, and the saturation before the average
   acts both ways. The generator refuses the case if either direction is
   missing.
+- ``half_odd`` runs at half rate with an odd ``PERIOD`` of 16,001 words, so
+  the windows of each channel start on words of both parities and the
+  gearbox meets a finished pair both with and without a DSPCLK edge in the
+  next SMPCLK cycle. Its noise seed was found by trying seeds in the model:
+  in one pass behind a record, a line's imaginary split sum lies so close to
+  a rounding step that bit 1 of the sine product decides the rounded value.
+  The generator refuses the case if either property is missing.
 
 The ``overload`` channel holds no interferogram and so no true delay.
 ``model/check_model.py`` therefore leaves it out, and only the comparison of
@@ -133,22 +141,28 @@ last beat of its record, over the run's records.
      - workload
      - every record bit for bit, the counters, the final history, the figure
    * - ``half``
-     - half
-     - the same at half rate, with the table read back after loading
+     - half, half_odd
+     - the same at half rate, with the table read back after loading; in
+       half_odd, windows on both word parities and a line that rounds on
+       bit 1 of the sine product
    * - ``offset0`` to ``offset7990``
      - the case of the same name
      - the same at each offset between the channels
    * - ``smp_reset``
      - workload
      - ``smp_rst_n`` in a window, the transforms, the pass and the fit, with
-       a read in flight; accesses refused at once; reset values; a fresh run
+       a read in flight; accesses refused at once; reset values; in test
+       mode, a pulse shorter than one SMPCLK cycle at a measurement window's
+       close, then reset values; a fresh run
    * - ``p_reset``
      - workload
      - ``presetn`` before and during register writes, one-cycle pulses at
        each step of a write; then, with the block idle, ``presetn`` falling
        at 2.5 ns steps into table writes and history reads: ``pready`` low in
        reset, the next access normal, the table entry old or new and old when
-       ``presetn`` falls before the setup edge, history reads unchanged
+       ``presetn`` falls before the setup edge, history reads unchanged;
+       last, with ``smp_rst_n`` low, an access that starts as ``presetn``
+       rises is refused in exactly its sixth PCLK cycle
    * - ``backpressure``
      - workload
      - ``res_ready`` stalls, a held offer, drops only with both places taken,
@@ -179,6 +193,20 @@ window open at each write must complete and give its record, and no window
 may open after a clear, nor within ``PERIOD`` words of the word where the new
 search begins.
 
+The APB side takes no access in the first three PCLK cycles after its reset
+synchronizer releases, so that the acknowledge of an access that ``presetn``
+abandoned has fallen first. With the SMPCLK side in reset a refusal needs no
+handshake, so an access that starts as ``presetn`` rises ends at a fixed
+cycle: two for the synchronizer, three for the wake-up and one for
+``pready``. The ``p_reset`` run checks that count.
+
+In test mode the SMPCLK and DSPCLK logic take ``smp_rst_n`` straight from the
+pin, so a pulse shorter than one SMPCLK cycle resets those domains between
+two clock edges. The ``smp_reset`` run places a 3.125 ns pulse in the fifth
+SMPCLK cycle after the last word of a measurement window, when the engine has
+flagged the close and the sequencer has not yet taken it. ``STATUS`` must
+then read idle, as after any reset, and every other register its reset value.
+
 Coverage
 --------
 
@@ -202,3 +230,91 @@ reaches:
    * - ``dcr_seq``
      - default item of the phase case
      - the phase register only ever holds the idle, correct and fit codes
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 in
+control logic. In ``runs/r07_mutants.rst`` the bench catches 28 of the 30 and
+all 20. We examined the two survivors and found that neither changes an
+output under any input sequence that the block accepts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what changes
+     - why no output sees it
+   * - 21, ``dcr_seq``
+     - ``wait_reference`` is no longer set when a measurement window closes
+       while a reference window is pending
+     - Both engines take the same number of DSP cycles from ``closed`` to
+       ``fft_done``. A measurement window opens only after the previous
+       measurement pass has finished, so ``reference_later`` is clear when
+       it closes. A reference window pending at that close therefore
+       finishes its transform first, and ``ready_r`` then holds until its
+       pass has finished. ``launch_r`` has priority over ``launch_m``, so
+       the measurement pass starts only after the reference pass, exactly
+       as with the wait.
+   * - 23, ``dcr_fft``
+     - ``corr_tw_pending`` stuck at 1, so ``corr_tw_data`` takes the
+       twiddle port on every DSPCLK edge, not only after a correction read
+     - The correction unit takes ``corr_tw_data`` into ``factor_c`` and
+       ``factor_s`` on the edge after each load, and that load is the same
+       in both designs, so every line gets its own factors. Values loaded on
+       other edges reach only pipeline slots that carry no line. The
+       averages, the history, the unwrapping, the sums and the fit take
+       only valid slots.
+
+Equivalence reference
+---------------------
+
+The equivalence check in CI compares the placed netlist with a reference
+written from the RTL, and lets the netlist take any value where the
+reference holds an x. Such an x can come from a case statement that leaves
+codes out and has no default, or from a branch that leaves a register
+unassigned. We looked for both.
+
+Only one case statement in ``rtl/`` has no default item: the step case of
+``dcr_fit`` (line 65). It lists all 16 codes of the 4-bit ``state``, so no
+code is left out and no x comes from it.
+
+The reference that CI's equivalence step wrote for the frozen RTL holds seven
+x constants, each on the input of a multiplexer that a branch leaves
+unassigned. In each the register's hold path is selected in exactly those
+conditions, in every state and not only in the reachable ones, so the x
+never reaches a register and the comparison is not widened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - register
+     - left unassigned
+     - why the x is never taken
+   * - ``dcr_apb`` line 78
+     - ``req``
+     - in ``DONE`` and code 3, the default item
+     - ``req`` is written only in ``IDLE`` with ``start`` and in ``REQUEST``
+       on an acknowledge or a refusal; it holds otherwise
+   * - ``dcr_apb`` line 78
+     - ``state``
+     - in ``IDLE`` with neither a refusal nor ``start``
+     - the state holds in that case
+   * - ``dcr_regs`` line 197
+     - ``rsp_rdata``, ``rsp_err``
+     - in every state but ``IDLE``, ``TABLE_WAIT`` and ``HIST_TAKE``
+     - both are written only on a register answer in ``IDLE``, a table
+       answer in ``TABLE_WAIT`` and a history answer in ``HIST_TAKE``; they
+       hold otherwise
+   * - ``dcr_capture`` line 198, both lanes
+     - ``state``
+     - in ``WAIT`` with ``cfg_enable`` high and neither ``search_restart``
+       nor ``open_now``
+     - the lane keeps waiting in that case
+   * - ``dcr_fit`` line 249
+     - ``acc``
+     - in every step but ``ST_IDLE``, ``ST_ROUND``, ``ST_REF_TILT``,
+       ``ST_MUL_HIGH``, ``ST_ORDER`` and ``ST_DIVIDEND``
+     - ``acc`` is written only in ``ST_IDLE`` with ``start`` and in the
+       other five steps; it holds otherwise

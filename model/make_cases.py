@@ -39,6 +39,9 @@ def periodic(first, count, period, jitter=None, missing=(), moves=None):
 # last line that the templates hold. The jitter case takes a carrier phase at
 # which the two largest envelope words of each template differ by less than
 # the noise, so the detected peaks of the two channels move independently.
+# The half_odd case has an odd period, so that the windows of each channel
+# start on words of both parities at half rate, and a noise seed under which
+# a line of a pass behind a record rounds on bit 1 of its sine product.
 # The late_peak case places its first measurement burst so that the first
 # search peaks on its last word, and moves the bursts 511 words late from
 # slot 3, where the reference burst is missing, so that a locked window peaks
@@ -56,6 +59,13 @@ CASES = {
         "band": (104, 662), "delay": 0.6180, "seed": 0x0BADC0DE, "noise_shift": 2,
         "reference": periodic(100, 5, 16000),
         "measurement": periodic(5100, 5, 16000),
+        "words": 69000, "min_records": 3,
+    },
+    "half_odd": {
+        "period": 16001, "first": 128, "step": 1, "avg_length": 2, "half_rate": 1,
+        "band": (104, 662), "delay": 0.4142, "seed": 0x04B09EBB, "noise_shift": 2,
+        "reference": periodic(100, 5, 16001),
+        "measurement": periodic(5100, 5, 16001),
         "words": 69000, "min_records": 3,
     },
     "offset0": {
@@ -252,6 +262,13 @@ def check_intent(name, case, result):
                 if window.peak - window.start == model.WINDOW_WORDS - 1 and window.locked]
         if not late:
             raise ValueError(f"{name}: no locked window peaks on its last word")
+    if name == "half_odd":
+        for channel in (0, 1):
+            parities = {window.start % 2 for window in result["captures"][channel].windows}
+            if len(parities) < 2:
+                raise ValueError(f"{name}: channel {channel} windows start on one parity only")
+        if not rounding_corners(case, result):
+            raise ValueError(f"{name}: no recorded line rounds on bit 1 of its sine product")
     if "spur" in case:
         high, low = saturated_lines(case, result)
         if not high or not low:
@@ -280,6 +297,30 @@ def saturated_lines(case, result):
         high += int((parts > 32767).sum())
         low += int((parts < -32768).sum())
     return high, low
+
+
+def rounding_corners(case, result):
+    """Lines of the passes behind the records whose rounded imaginary split
+    part moves when bit 1 of the sine product is flipped."""
+    samples = stimulus(case)
+    table = model.twiddle_table()
+    lines = model.line_numbers(case["first"], case["step"])
+    partners = (model.WINDOW_WORDS - lines) % model.WINDOW_WORDS
+    cos_factor, sin_factor = model.twiddle(table, lines)
+    windows = set()
+    for detail in result["details"]:
+        windows.add((0, detail["window"].start))
+        if detail["reference"] is not None:
+            windows.add((1, detail["reference"].start))
+    count = 0
+    for channel, start in sorted(windows):
+        real, imag = model.window_bank_words(samples[channel], start)
+        line_real, line_imag = model.fft_lines(real, imag, table)
+        product = sin_factor * (line_imag[lines] + line_imag[partners])
+        rest = ((line_imag[lines] - line_imag[partners]) * (1 << 15)
+                + cos_factor * (line_real[partners] - line_real[lines]) + (1 << 15))
+        count += int(((rest - product) >> 16 != (rest - (product ^ 2)) >> 16).sum())
+    return count
 
 
 # FILES

@@ -58,5 +58,5 @@ standard-cell area without macros.
      - 520,607
 
 The placed block is pictured in ``placed.png``, the routed block of run 06
-in ``routed.png``. ``r03_mutants`` records
-the function sign-off's mutant run.
+in ``routed.png``. ``r03_mutants`` and ``r07_mutants`` record
+the function sign-off's mutant runs.
