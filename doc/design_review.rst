@@ -62,8 +62,10 @@ run that covers it. Testbench runs are the ``+test=`` entries of
        through paths no mode times.
      - serious
      - SCANCLK is selected only with ``test_mode`` and ``scan_en``; the
-       full-rate gate is on in test mode, so mode ``full`` times capture.
-     - timing of mode ``full``; capture cycle in ``make scan-sim``
+       full-rate gate is on in test mode, so capture runs on the functional
+       clocks.
+     - the flow's ``capture`` mode timing and hold repair
+       (``constraints/dcr_capture.sdc``); capture cycle in ``make scan-sim``
    * - 40 um channels leave about 43 met2 tracks between banks for 42 to 48
        signals and the clock pins.
      - serious

@@ -463,7 +463,10 @@ Modes
 
 The scan selects take SCANCLK only when ``test_mode`` and ``scan_en`` are both
 high. Scan capture therefore runs on the functional clocks, with the full-rate
-gate forced on, and the ``full`` mode times it.
+gate forced on. The ``full`` mode holds ``test_mode`` low, so the flow times
+capture in a fourth mode of its own, ``capture`` (``test_mode`` 1, ``scan_en``
+0, both reset pins held inactive by the tester), and repairs its hold from
+the clock tree on. The sign-off command times the three modes above.
 
 Resets and crossings
 --------------------
