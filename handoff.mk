@@ -3,6 +3,7 @@
 # block, and none of it is committed. Each step empties its own folder first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := full half shift
+HANDOFF_SDC_MODES := $(HANDOFF_MODES) capture
 HANDOFF_CHECKS := slack,power,ir
 HANDOFF_SIGNOFF := $(HANDOFF)/signoff
 
@@ -13,7 +14,7 @@ HANDOFF_SIGNOFF := $(HANDOFF)/signoff
 # abstract, SPEF and both models in each corner's session, and the SDC in the
 # slow corner's.
 VIEW_NETLISTS := $(VIEWS)/dcr.v $(VIEWS)/dcr.pwr.v
-VIEW_SDC := $(HANDOFF_MODES:%=$(VIEWS)/dcr_%.sdc)
+VIEW_SDC := $(HANDOFF_SDC_MODES:%=$(VIEWS)/dcr_%.sdc)
 
 $(VIEW_NETLISTS): $(VIEWS)/dcr.lef ;
 $(VIEWS)/dcr_shift_%.lib $(VIEWS)/dcr.%.spef: $(VIEWS)/dcr_%.lib ;
