@@ -4,37 +4,41 @@ Wincanton-DCR integration notes
 The block is one flat hard macro, ``dcr``, of 2,219.50 by 2,662.88 um in
 sky130 (sky130_fd_sc_hd cells and eight SRAM macros). It is placed with its
 west edge against the acquisition hub, which drives the digitizer port, the
-APB port and both functional clocks, and takes the results. The block is not
-signed off yet, because its SMPCLK and DSPCLK trees miss the 3.5 ns insertion
-limit at the slow corner by about 0.2 ns, as ``signoff/pending`` lists. These
-notes give what the chip must provide and what it can expect at the block's
-edge.
+APB port and both functional clocks, and takes the results. The sign-off
+passes on the block, and one item stays open in ``signoff/pending``. Its SMPCLK
+and DSPCLK trees miss the 3.5 ns insertion limit at the slow corner, SMPCLK
+at 3.711 ns and DSPCLK at 3.700 ns. These notes give what the chip must
+provide and what it can expect at the block's edge.
 
-Every figure below was read on the routed block of run 06
-(``runs/r06_rtl_freeze.rst``). That block is also the layout of commit
-8065d1d, whose only later flow change makes the floorplan hold the frozen
-core without changing its database. The figures come from four sources:
+Every figure below was read on the routed block of run 09
+(``runs/r09_release.rst``), the release run, which is ``make signoff`` and
+``make handoff`` from a clean clone of the release commit. The block's last
+flow change is commit 3bd70c2, which adds a scan capture mode that the flow
+times and hold-repairs from the clock tree on, and commit 8587c9d records its
+sign-off. The figures come from four sources:
 
-- The sign-off of run 06 is the whole sign-off on that block, recorded in
-  ``runs/signoff.csv``.
-- The clock report is ``make clock-report`` on that block, with one log per
-  corner under ``build/clock``.
-- The port timing run is static timing of that block by the router at each
-  corner in the ``full`` mode, with that mode's constraints (5% OCV
+- The sign-off of run 09 is the whole sign-off on that block, which passes
+  all 30 of its checks and is recorded in ``runs/signoff.csv``.
+- The clock report is ``make clock-report`` on run 09's block, with one log
+  per corner under ``build/clock``.
+- The port timing run is static timing of run 09's block by the router at
+  each corner in the ``full`` mode, with that mode's constraints (5% OCV
   included) and the parasitics that the clock report extracted. It was run
   read-only for these notes and is not a make target.
 - Pins and straps are measured on the routed DEF, ``build/final/dcr.def``.
 
-The slow-corner insertion is still open, so the block will be rebuilt. The
-figures that come from the clock report, the port timing run and the
-sign-off's clock arrivals will then be measured again.
+A few figures that were not measured again are older, and each names the run
+that made it. The ten attempts of run 08 (``runs/r08_clock_insertion.rst``)
+did not bring the slow-corner insertion under the limit without breaking
+another one, so the stock tree stays. The port figures below are timed with
+the clocks of this layout, so they already include that insertion.
 
 Outline and pins
 ----------------
 
 The die is 2,219.50 x 2,662.88 um with its origin at the south-west corner,
 and the core 2,199.26 x 2,641.12 um inside a 10 um margin (sign-off of run
-06). All 208 functional pins are on the west edge on met3, and the 35 test
+09). All 208 functional pins are on the west edge on met3, and the 35 test
 pins on the south edge on met2. A met3 pin is 0.80 um deep and 0.30 um wide,
 a met2 pin 0.49 um deep and 0.14 um wide, both on the die edge.
 
@@ -44,7 +48,8 @@ apart (12.24 or 12.92 um, 12.67 um on average), and on the south edge 26 or
 27 met2 tracks apart (11.96 or 12.42 um, 12.35 um on average). Buses run from
 their highest bit down, north to south on the west edge and west to east on
 the south edge. The positions below are pin centres measured on the routed
-DEF. The floorplan and placed DEFs hold the same positions.
+DEF of run 09. The floorplan and placed DEFs hold the same positions, and the
+block of run 06 had them too.
 
 West edge, x = 0, from north to south:
 
@@ -119,7 +124,8 @@ The hub's order is written once, as ``west_pin_order`` and
 pins. ``scripts/check_floorplan.tcl`` (``make check-floorplan``, run in CI at
 the floorplan and at the placement) fails when a pin leaves its edge, its
 layer or its place in those lists, and ``make check-floorplan-faults`` shows
-it failing on a DEF with a moved pin. It passed on the block of run 06.
+it failing on a DEF with a moved pin. It passed on the block of run 06, and
+its result on run 09's block was not read for these notes.
 
 The abstract obstructs every layer from li1 to met5 over the whole block, so
 no chip wiring can cross it. The timing takes every input as driven by a
@@ -157,7 +163,7 @@ of ``smpclk`` matters as much as its period. The hub's jitter and duty-cycle
 error together must fit inside the uncertainty in the table.
 
 Insertion delay from the pin, range over the sinks of each clock, without
-derates (clock report, limit 3.5 ns):
+derates (``make clock-report`` on run 09's block, limit 3.5 ns):
 
 .. list-table::
    :header-rows: 1
@@ -169,32 +175,32 @@ derates (clock report, limit 3.5 ns):
      - ff_n40C_1v95 (ns)
    * - SMPCLK
      - 1,670
-     - 3.526 to 3.723
-     - 1.882 to 1.988
-     - 1.241 to 1.320
+     - 3.516 to 3.711
+     - 1.874 to 1.982
+     - 1.236 to 1.315
    * - DSPCLK, full rate
      - 4,213
-     - 3.421 to 3.697
-     - 1.823 to 1.997
-     - 1.195 to 1.321
+     - 3.410 to 3.700
+     - 1.816 to 2.001
+     - 1.191 to 1.323
    * - DSPCLK, half rate
      - 4,213
-     - 3.403 to 3.679
-     - 1.813 to 1.987
-     - 1.189 to 1.314
+     - 3.392 to 3.681
+     - 1.806 to 1.991
+     - 1.185 to 1.317
    * - PCLK
      - 89
-     - 1.267 to 1.273
-     - 0.689 to 0.697
+     - 1.267 to 1.274
+     - 0.689 to 0.698
      - 0.470 to 0.477
    * - skew at the SMPCLK and DSPCLK crossings, full / half rate
      - 1,976
      - 0.259 / 0.277
-     - 0.150 / 0.160
-     - 0.120 / 0.126
+     - 0.149 / 0.159
+     - 0.118 / 0.125
 
 The port budgets below are referred to the mean clock arrival at the port
-registers, which the sign-off of run 06 measured as:
+registers, which the sign-off of run 09 measured as:
 
 .. list-table::
    :header-rows: 1
@@ -206,19 +212,19 @@ registers, which the sign-off of run 06 measured as:
      - ff_n40C_1v95 (ns)
    * - SMPCLK
      - 574
-     - 3.594
-     - 1.957
-     - 1.300
+     - 3.605
+     - 1.966
+     - 1.304
    * - PCLK
      - 80
-     - 1.283
-     - 0.704
-     - 0.481
+     - 1.288
+     - 0.708
+     - 0.483
    * - SCANCLK, shift mode
      - 680
-     - 5.014
-     - 2.721
-     - 1.798
+     - 4.995
+     - 2.711
+     - 1.795
 
 Port timing
 -----------
@@ -240,44 +246,48 @@ registers:
      - hold slack ss / tt / ff (ns)
    * - ``dig_data``, ``dig_valid``
      - change from 1.2 ns, stable by 5.6 ns after the ``smpclk`` pin
-     - 3.126 / 5.075 / 5.595
-     - 2.268 / 1.715 / 1.553
+     - 3.065 / 5.052 / 5.579
+     - 2.323 / 1.695 / 1.547
    * - ``res_data``, ``res_valid``
      - 5.0 ns output delay, SMPCLK
-     - 5.229 / 6.143 / 6.505
-     - 0.986 / 0.491 / 0.299
+     - 5.227 / 6.142 / 6.505
+     - 0.989 / 0.493 / 0.300
    * - ``res_ready``
      - 5.0 ns input delay, SMPCLK
-     - 1.054 / 3.985 / 5.106
+     - 1.296 / 4.099 / 5.225
      -
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 10 ns input delay, PCLK
-     - 5.644 / 7.454 / 8.127
-     - 1.374 / 0.719 / 0.438
+     - 4.423 / 6.701 / 7.652
+     - 1.377 / 0.720 / 0.439
    * - ``prdata``, ``pready``, ``pslverr``
      - 10 ns output delay, PCLK
-     - 7.414 / 8.386 / 8.760
-     - 1.194 / 0.590 / 0.359
+     - 7.244 / 8.269 / 8.660
+     - 1.190 / 0.592 / 0.360
 
-The slacks are the sign-off's of run 06, worst over the ports of each row, and
+The slacks are the sign-off's of run 09, worst over the ports of each row, and
 the ``half`` mode gives the same figures. The sign-off reports the worst hold
-path of each endpoint, and none of those starts at ``res_ready``, so its hold
-slack is left open.
+path of each endpoint, and none of those starts at ``res_ready``, so the table
+leaves its hold slack open. The port timing run on run 09's block reports the
+worst path from each port and finds 1.39 / 0.66 / 0.43 ns of hold slack at
+``res_ready``. Its other port slacks differ from the sign-off's by up to
+0.16 ns, because it reads the clock report's parasitics and its constraints
+pick their reference register before those are read.
 
 From the digitizer slacks we derive the window that the block would still
 accept, a change of ``dig_data`` between 1.2 ns less the hold slack and
 5.6 ns plus the setup slack after the ``smpclk`` rise at the pin. That is
--1.07 to 8.73 ns at the slow corner, -0.52 to 10.68 ns typical and -0.35 to
-11.20 ns fast, so -0.35 to 8.73 ns over all corners. The hub must still meet
-the 1.2 and 5.6 ns of the specification, and the margin is for its own skew
-between clock and data.
+-1.12 to 8.66 ns at the slow corner, -0.50 to 10.65 ns typical and -0.35 to
+11.18 ns fast, so -0.35 to 8.66 ns over all corners (derived from the
+sign-off of run 09). The hub must still meet the 1.2 and 5.6 ns of the
+specification, and the margin is for its own skew between clock and data.
 
 Seen from the pins, a result leaves later than the clock by the SMPCLK
 insertion delay, the register's clock-to-output delay and the route to the
 pin. On the slowest path at ss_100C_1v60 (``res_data[5]``) the clock reaches
-the register 3.71 ns after the ``smpclk`` pin, its output switches at 4.53 ns
-and the pin at 5.60 ns. The port timing run measured, with 5% OCV, when the
-outputs change at the pins:
+the register 3.71 ns after the ``smpclk`` pin, its output switches at 4.52 ns
+and the pin at 5.60 ns. The port timing run on run 09's block measured, with
+5% OCV, when the outputs change at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -287,22 +297,22 @@ outputs change at the pins:
      - ``prdata``, ``pready``, ``pslverr``, after the ``pclk`` rise (ns)
    * - ss_100C_1v60
      - 4.44 to 5.60
-     - 2.46 to 3.32
+     - 2.47 to 3.51
    * - tt_025C_1v80
      - 2.37 to 2.96
-     - 1.30 to 1.73
+     - 1.31 to 1.86
    * - ff_n40C_1v95
      - 1.56 to 1.93
-     - 0.86 to 1.13
+     - 0.86 to 1.24
 
 A beat launched at one ``smpclk`` rise is therefore stable at the pins from
 5.60 ns after that rise to 4.44 ns after the next one at the slow corner, and
 from 1.93 ns to 1.56 ns after the next one at the fast corner. The hub samples
 it inside that window with its own clock. ``res_ready`` must reach the pin no
-later than 5.0 ns after the mean SMPCLK arrival, which we derive as 8.59 ns
-after the ``smpclk`` rise at the pin at the slow corner, 6.96 ns typical and
-6.30 ns fast, and it must not change before that mean arrival. It has the
-least setup slack of any input.
+later than 5.0 ns after the mean SMPCLK arrival, which we derive from the
+sign-off of run 09 as 8.61 ns after the ``smpclk`` rise at the pin at the slow
+corner, 6.97 ns typical and 6.30 ns fast, and it must not change before that
+mean arrival. It has the least setup slack of any input.
 
 Resets
 ------
@@ -403,9 +413,9 @@ writes from the routed block and ``make signoff`` compares with it.
      - power
      - source
    * - full rate, workload (SMPCLK 12.5 ns, PCLK 20 ns), tt_025C_1v80
-     - 100.4 mW, of which 27.5 mW in standard cells (clock 8.6, sequential
-       10.6, combinational 8.3) and 72.9 mW in the eight SRAMs (estimate)
-     - sign-off of run 06
+     - 100.35 mW, of which 27.51 mW in standard cells (clock 8.65, sequential
+       10.60, combinational 8.26) and 72.84 mW in the eight SRAMs (estimate)
+     - sign-off of run 09
    * - half rate
      - not measured
      - no workload at half rate has been run for power
@@ -413,11 +423,11 @@ writes from the routed block and ``make signoff`` compares with it.
      - not measured
      -
 
-At 1.8 V the full-rate figure gives 55.8 mA on each rail (derived). The SRAM
-share is the kit's typical-only Liberty power plus the specification's 5 mW
-for each macro, so it and everything derived from it are estimates. The
-activity comes from a simulation without cell delays, which leaves glitch
-power out.
+At 1.8 V the full-rate figure gives 55.8 mA on each rail (derived from the
+sign-off of run 09). The SRAM share is the kit's typical-only Liberty power
+plus the specification's 5 mW for each macro, so it and everything derived
+from it are estimates. The activity comes from a simulation without cell
+delays, which leaves glitch power out.
 
 .. list-table::
    :header-rows: 1
@@ -429,17 +439,17 @@ power out.
    * - ``VDD``
      - 4.14 mV (0.230%)
      - ``u_avg_im``
-     - sign-off of run 06, at 100.4 mW
+     - sign-off of run 09, at 100.35 mW
    * - ``VSS``
      - 4.22 mV (0.235%)
      - ``u_avg_re``
-     - sign-off of run 06, at 100.4 mW
+     - sign-off of run 09, at 100.35 mW
 
 The specification allows 3% of 1.8 V (54 mV) on each rail, and the drop in
-the block adds to the drop in the chip grid. The block takes its measured
-0.235% (4.22 mV), which leaves 2.765% (49.8 mV) on each rail for the chip grid
-from its supply to the strap ends. The block's share rests on the SRAM
-estimate and will be measured again with the rebuilt block.
+the block adds to the drop in the chip grid. The block takes the 0.235%
+(4.22 mV) that the sign-off of run 09 measured on ``VSS``, the worse rail,
+which leaves 2.765% (49.8 mV) on each rail for the chip grid from its supply
+to the strap ends. The block's share rests on the SRAM estimate.
 
 Test
 ----
@@ -449,7 +459,7 @@ are split by clock domain and stitched by placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The place stage writes the chain list,
 ``build/place/scan_chains.txt``, one flop a line in shift order, and the final
 netlist keeps the same flops in the same order. The counts below are from
-that list for the block of run 06.
+that list for the block of run 09, and run 06 had the same.
 
 .. list-table::
    :header-rows: 1
@@ -505,63 +515,122 @@ flops at the receiving end of those crossings.
      - ``test_mode`` 1, ``scan_en`` 1, both resets 1
      - SCANCLK 40 ns
      - the sign-off, mode ``shift``
-     - setup +14.305 ns (ss_100C_1v60), hold +0.111 ns (ff_n40C_1v95), sign-off
-       of run 06
+     - setup +14.272 ns (ss_100C_1v60), hold +0.116 ns (ff_n40C_1v95), sign-off
+       of run 09
    * - capture
-     - ``test_mode`` 1, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` 0, both resets 1
      - SMPCLK 12.5 ns with DSPCLK equal to it, PCLK 20 ns
-     - the flow's capture-mode timing report
-     - not yet reported
+     - the flow, mode ``capture``
+     - setup +0.939 ns (ss_100C_1v60), hold +0.121 ns (ff_n40C_1v95), route
+       stage of run 09's block
 
-The sign-off's ``full`` mode has the capture clocks but holds ``test_mode``
-low, so the flow times capture in a mode of its own. The scan shift
-simulation of ``make signoff`` in run 06 loaded, captured and unloaded every
-chain of the final netlist with unit delays: 16 chains, 1,260 shifted bits,
-5,956 loaded flops and 207 captured values as expected.
+The sign-off times the modes ``full``, ``half`` and ``shift``. Its ``full``
+mode has the capture clocks but holds ``test_mode`` low, so the flow times
+capture in a mode of its own (``constraints/dcr_capture.sdc``) from the clock
+tree on and repairs its hold there. That mode holds the half-rate gate closed,
+so DSPCLK follows SMPCLK as it does on the tester. It times every path
+between registers of SMPCLK, DSPCLK and PCLK, into the scan data inputs as
+well as the functional ones, the ports with the budgets of the ``full`` mode,
+and the bounds on the PCLK crossings. With both resets held there is no
+recovery or removal check, and ``scan_en`` is constant, so its change between
+shift and capture is not a timed path. The capture figures are the flow's,
+not the sign-off's. The route stage takes them on parasitics that it
+extracts with the kit's max rules at ss_100C_1v60 and min rules at
+ff_n40C_1v95, and the ECO stage found nothing to repair on them. The flow
+does not time the typical corner.
+
+The scan shift simulation of ``make signoff`` in run 06 loaded, captured and
+unloaded every chain of the final netlist with unit delays: 16 chains, 1,260
+shifted bits, 5,956 loaded flops and 207 captured values as expected. These
+counts are still those of run 06, since the scan simulation of run 09's
+netlist was not read for these notes.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds the block's views from the routed block into
-``build/handoff``, with a manifest that lists every file:
+``make handoff`` assembles the chip's delivery from the routed block under
+``build/handoff``. None of it is committed. ``MANIFEST.tsv`` lists every file
+with its size, its checksum and the step that made it, under the commit of
+the tree and whether that tree had changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - folder
      - content
-   * - layout
-     - GDS of the block, merged with the kit's cell and SRAM layouts
-   * - abstract
-     - LEF with the signal pins, the straps as supply pins and the
+   * - ``gds/``
+     - ``dcr.gds``, the block merged with the kit's cell and SRAM layouts
+   * - ``lef/``
+     - ``dcr.lef``, with the signal pins, the straps as supply pins and the
        obstruction on every layer
-   * - timing models
-     - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The ``full``
-       model stands for both rate modes, and shift mode has a model of its
-       own at each corner
-   * - netlists
-     - Verilog without and with supply pins
-   * - parasitics
-     - SPEF for each corner, extracted with the kit's max, nominal and min
+   * - ``lib/``
+     - ``dcr_<corner>.lib``, which stands for both rate modes, and
+       ``dcr_shift_<corner>.lib`` for shift mode, at ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95
+   * - ``netlist/``
+     - ``dcr.v``, and ``dcr.pwr.v`` with supply pins
+   * - ``spef/``
+     - ``dcr.<corner>.spef``, extracted with the kit's max, nominal and min
        rules
-   * - constraints
-     - SDC for ``full``, ``half`` and ``shift``, written by the flow with the
-       port budgets referred to a port register of this layout, so that they
-       need no other file
-   * - reports
-     - timing for each mode and corner, static IR drop for ``VDD`` and
-       ``VSS``, the clock report for each corner and the scan chain list
+   * - ``sdc/``
+     - ``dcr_full.sdc``, ``dcr_half.sdc``, ``dcr_shift.sdc`` and
+       ``dcr_capture.sdc``, written by the flow with the port budgets
+       referred to a port register of this layout, so that they need no
+       other file
+   * - ``timing/``
+     - ``summary.tsv`` with the worst setup and hold slack of each mode and
+       corner, ``checks.tsv`` with every slack check, and the setup and hold
+       reports of each mode and corner
+   * - ``ir/``
+     - ``summary.tsv`` and the log and voltage map of ``VDD`` and ``VSS``
+   * - ``signoff/``, ``signoff.log``
+     - the sign-off run of the slack, power and IR checks on the final
+       layout, from which ``timing/`` and ``ir/`` are taken
+   * - ``clock/``
+     - the clock report of each corner with its verdicts, the slow-corner
+       insertion miss among them, and the crossing lists
+   * - ``scan/``
+     - ``chains.tsv`` (ports, shift and capture clock, root and length of
+       each chain) and ``flops.tsv`` (every flop in shift order), traced in
+       the delivered netlist and held to the place stage's chain list
+   * - ``liberty_check/``
+     - the port timing of the flat block against each model at each corner
 
 ``make views`` writes the views alone, without reports, under
-``build/views``.
+``build/views``. ``sdc/`` also holds ``dcr_capture.sdc``, the flow's capture
+mode, which the sign-off does not time.
+
+The chip's timing must take these properties of the models into account:
+
+- The setup and hold values carry the block's derates (5%, and 10% on the
+  SRAMs), but the clock-to-output delays do not. The chip must apply the
+  block's derates to those delay arcs.
+- The early clock-to-output delays stand in timing groups of their own with
+  ``sdf_cond`` "1'b1".
+- ``scan_in``, ``presetn`` and ``smp_rst_n`` are bounded by 10 ns
+  ``set_max_delay`` in the block. The model turns these bounds into setup arcs
+  without hold arcs, so the chip must keep the same bounds.
+- ``paddr[1:0]`` and ``penable``, which the block does not read, and
+  ``scan_en`` and ``test_mode``, which are constant in every mode, have no
+  arcs.
+- The path exceptions that name a ``-through`` or ``-to`` point (the bounds on
+  ``scan_out`` and on the PCLK crossings) are left out.
+
+``make handoff`` checks each model against the flat block. Each corner's port
+timing is taken once from the flat block in every mode and once through the
+model, and a difference over 0.05 ns fails. That margin is the hold
+uncertainty of the constraints, which the chip applies to the same ports. On
+the block of run 06 the worst difference was 23 ps, in ``half`` mode at
+ss_100C_1v60. The check of run 09's models was not read for these notes.
 
 Known limitations and estimates
 -------------------------------
 
-- Clock insertion at ss_100C_1v60 is 3.72 ns on SMPCLK and 3.70 ns on DSPCLK,
-  over the 3.5 ns limit (clock report, listed in ``signoff/pending``). The
-  tables from the clock report, the port timing run and the sign-off's clock
-  arrivals will change with the rebuilt block.
+- Clock insertion at ss_100C_1v60 is 3.711 ns on SMPCLK and 3.700 ns on
+  DSPCLK, over the 3.5 ns limit (``make clock-report`` on run 09's block).
+  The miss is listed in ``signoff/pending``, and the attempts of run 08 did
+  not remove it. Every other corner and every skew limit is met, and the
+  port figures in these notes include the insertion.
 - The SRAMs have typical-only timing views (1.8 V, 25 C), used at every
   corner with a 10% derate. Every path through an SRAM, and the block's
   Liberty models, are estimates.
@@ -574,9 +643,13 @@ Known limitations and estimates
   kit's own layouts.
 - The Liberty models leave out the path exceptions that name a ``-through``
   or ``-to`` point (the bounds on ``scan_out`` and on the PCLK crossings), so
-  they can be tighter than the block.
-- Capture in test mode has no timing figure until the flow's capture-mode
-  report runs.
+  they can be tighter than the block. Their clock-to-output delays carry no
+  derate, and the 10 ns bounds on ``scan_in``, ``presetn`` and ``smp_rst_n``
+  have no hold arcs.
+- Capture in test mode is timed by the flow alone, at the route stage at
+  ss_100C_1v60 and ff_n40C_1v95. The sign-off times the modes ``full``,
+  ``half`` and ``shift``, so capture has no sign-off figure and no figure at
+  the typical corner.
 - The result and APB output windows come from the port timing run, which is
   not a make target. The slacks and clock arrivals come from the sign-off.
 - The GDS holds standard-cell fill but no metal density fill.
