@@ -56,7 +56,23 @@ standard-cell area without macros.
      - 0
      - router 0; KLayout 0
      - 520,607
+   * - ``r08_clock_insertion``
+     - clock tree, ten attempts on one placement
+     - not judged; insertion 2.95 to 5.57 ns against 3.80 / 3.95 ns stock (estimates)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - ``r09_release``
+     - GDS, whole sign-off, recorded, hand-off
+     - +1.081 / +1.296 sign-off
+     - 0 / 0
+     - +0.116 sign-off
+     - 0
+     - router 0; KLayout 0
+     - 524,270
 
-The placed block is pictured in ``placed.png``, the routed block of run 06
-in ``routed.png``. ``r03_mutants`` and ``r07_mutants`` record
-the function sign-off's mutant runs.
+The placed block is pictured in ``placed.png``, the routed block of run 09
+in ``routed.png`` and its clock tree in ``clock.png``. ``r03_mutants`` and
+``r07_mutants`` record the function sign-off's mutant runs.
