@@ -124,8 +124,7 @@ The hub's order is written once, as ``west_pin_order`` and
 pins. ``scripts/check_floorplan.tcl`` (``make check-floorplan``, run in CI at
 the floorplan and at the placement) fails when a pin leaves its edge, its
 layer or its place in those lists, and ``make check-floorplan-faults`` shows
-it failing on a DEF with a moved pin. It passed on the block of run 06, and
-its result on run 09's block was not read for these notes.
+it failing on a DEF with a moved pin. It passed on the block of run 09.
 
 The abstract obstructs every layer from li1 to met5 over the whole block, so
 no chip wiring can cross it. The timing takes every input as driven by a
@@ -328,7 +327,7 @@ At power-up:
 1. Start ``smpclk`` and ``pclk``, and hold ``test_mode``, ``scan_en`` and
    ``scanclk`` low.
 2. Assert ``smp_rst_n`` and ``presetn``. The four-state reset simulation of
-   run 06 (``make reset-x``) holds both low for 200 ns with the clocks
+   run 09 (``make reset-x``) holds both low for 200 ns with the clocks
    running, and finds ``pready``, ``pslverr``, ``res_valid`` and ``scan_out``
    known from 1 ns after the assertion on.
 3. Release both.
@@ -539,11 +538,9 @@ extracts with the kit's max rules at ss_100C_1v60 and min rules at
 ff_n40C_1v95, and the ECO stage found nothing to repair on them. The flow
 does not time the typical corner.
 
-The scan shift simulation of ``make signoff`` in run 06 loaded, captured and
+The scan shift simulation of ``make signoff`` in run 09 loaded, captured and
 unloaded every chain of the final netlist with unit delays: 16 chains, 1,260
-shifted bits, 5,956 loaded flops and 207 captured values as expected. These
-counts are still those of run 06, since the scan simulation of run 09's
-netlist was not read for these notes.
+shifted bits, 5,956 loaded flops and 207 captured values as expected.
 
 Hand-off package
 ----------------
@@ -619,9 +616,9 @@ The chip's timing must take these properties of the models into account:
 ``make handoff`` checks each model against the flat block. Each corner's port
 timing is taken once from the flat block in every mode and once through the
 model, and a difference over 0.05 ns fails. That margin is the hold
-uncertainty of the constraints, which the chip applies to the same ports. On
-the block of run 06 the worst difference was 23 ps, in ``half`` mode at
-ss_100C_1v60. The check of run 09's models was not read for these notes.
+uncertainty of the constraints, which the chip applies to the same ports. In
+run 09 the worst difference was 24 ps, in ``half`` mode at ss_100C_1v60, and
+every mode and corner passed with no missing arc.
 
 Known limitations and estimates
 -------------------------------

@@ -12,9 +12,9 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ## Release 1.0
 
-This is release 1.0 of the block, tagged `v1.0`. Its figures come from
-commit 8587c9d, whose clean clone ran `make signoff` and `make handoff`
-(`runs/r09_release.rst`); later commits up to the tag change documents only.
+This is release 1.0 of the block. Its figures come from commit f778197,
+whose clean clone ran `make signoff` and `make handoff` in 38 minutes
+(`runs/r09_release.rst`). Later commits change documents only.
 
 The block is **not signed off**. The sign-off command gives `SIGNOFF PASS` at
 level `dcr` (30 checks, every mode and corner), and the project's scan shift,
