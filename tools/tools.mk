@@ -7,6 +7,7 @@ THREADS ?= 4
 
 # KIT VIEWS
 PDK_ROOT      ?= /opt/pdk
+export PDK_ROOT
 KIT_LIBS      := $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB_SLOW := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
