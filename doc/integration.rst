@@ -28,7 +28,7 @@ sign-off. The figures come from four sources:
 - Pins and straps are measured on the routed DEF, ``build/final/dcr.def``.
 
 A few figures that were not measured again are older, and each names the run
-that made it. The ten attempts of run 08 (``runs/r08_clock_insertion.rst``)
+that made it. The eleven attempts of run 08 (``runs/r08_clock_insertion.rst``)
 did not bring the slow-corner insertion under the limit without breaking
 another one, so the stock tree stays. The port figures below are timed with
 the clocks of this layout, so they already include that insertion.

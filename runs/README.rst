@@ -57,7 +57,7 @@ standard-cell area without macros.
      - router 0; KLayout 0
      - 520,607
    * - ``r08_clock_insertion``
-     - clock tree, ten attempts on one placement
+     - clock tree, eleven attempts on one placement
      - not judged; insertion 2.95 to 5.57 ns against 3.80 / 3.95 ns stock (estimates)
      - not judged
      - not judged

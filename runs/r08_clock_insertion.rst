@@ -3,7 +3,7 @@ Run 08: slow-corner clock insertion
 
 The routed block of run 06 misses the insertion limit at ss_100C_1v60 by
 about 0.2 ns (SMPCLK 3.723 ns, DSPCLK 3.697 ns against 3.5 ns). We broke the
-two latest paths down stage by stage, judged each idea at the clock tree
+two latest paths down stage by stage, judged eleven ideas at the clock tree
 stage on the same placement, and kept the stock tree. The row stays in
 ``signoff/pending``.
 
@@ -67,7 +67,8 @@ Attempts
 --------
 
 Each attempt ran the clock tree stage on the placement of run 06 in a scratch
-copy of the flow at commit 8065d1d. Figures are the breakdown's latest sinks
+copy of the flow at commit 8065d1d (attempt 11 at commit a7b497c, whose
+stock tree gives the same figures). Figures are the breakdown's latest sinks
 at ss_100C_1v60 with estimated parasitics, against 3.796 and 3.948 ns for the
 stock tree on the same placement. The scripts of the attempts that were not
 kept are not in the repository.
@@ -123,6 +124,10 @@ kept are not in the repository.
      - 4.001
      - 4.263
      - later everywhere; the timing-driven default is better
+   * - 11. scan select, rate gates and OR moved into the core, at (600, 1,400) and at (1,000, 1,330) um, stock tree
+     - 4.064 and 4.244
+     - 4.168 and 4.392
+     - the pin now needs a buffer to the select, so the root takes 1.31 ns instead of 0.86, and the tree below is no shorter
 
 Attempts 3 to 6 are the designed top level that the breakdown pointed to.
 They cut SMPCLK by up to 0.85 ns, because its sinks lie in the west band
@@ -141,6 +146,6 @@ The stock tree stays. ``signoff/pending`` keeps the row with the routed
 figures of run 06 (SMPCLK 3.723 ns, DSPCLK 3.697 ns) and the cause: the
 root sits on the west edge by the ``smpclk`` pin, and sinks up to 2.3 mm
 away behind clock gates need about nine cell stages at 0.3 ns each at the
-slow corner. What was not tried: moving the root cells towards the middle of
-the core (which lengthens the unbuffered wire from the pin) and fences per
-unit, which would need channels for the clock and repair buffers.
+slow corner. What was not tried: fences per
+unit, which would need channels for the clock and repair buffers, and a
+change of the clocking structure itself.

@@ -19,7 +19,7 @@ whose clean clone ran `make signoff` and `make handoff` in 38 minutes
 The block is **not signed off**. The sign-off command gives `SIGNOFF PASS` at
 level `dcr` (30 checks, every mode and corner), and the project's scan shift,
 rate-switch, four-state reset and floorplan scripts pass, but the project's
-clock report misses the slow-corner insertion limit. Ten attempts at that miss
+clock report misses the slow-corner insertion limit. Eleven attempts at that miss
 are recorded in `runs/r08_clock_insertion.rst`, and it stays listed in
 `signoff/pending`. The hand-off package is built from this routed block.
 
