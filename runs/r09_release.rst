@@ -135,6 +135,12 @@ clone, so its lock check was not applicable there. The in-tree run of
 the clean clone's run equals that of the in-tree run, and the record check
 passed against ``runs/signoff.csv``. No figure differs from the README.
 
+CI (``make ci``) ran in a clean clone of commit 6cbddd2, with an empty home
+folder and no kit variable in the environment: 8 passed, 0 failed, in 4
+minutes 46 seconds. Before the make include exported the kit's root, the
+same run failed at synthesis without that variable (the machine's own
+environment sets it).
+
 Open
 ----
 

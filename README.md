@@ -14,7 +14,8 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 This is release 1.0 of the block. Its figures come from commit f778197,
 whose clean clone ran `make signoff` and `make handoff` in 38 minutes
-(`runs/r09_release.rst`). Later commits change documents only.
+(`runs/r09_release.rst`). Later commits change documents, and make the
+make include export the kit's root, which leaves every result unchanged.
 
 The block is **not signed off**. The sign-off command gives `SIGNOFF PASS` at
 level `dcr` (30 checks, every mode and corner), and the project's scan shift,
