@@ -129,9 +129,9 @@ modes.
      0.135  u_fft.u_engine_r.valid_delay[1] -> u_fft.u_engine_r.addr_delay[19]
      0.135  u_seq.window_peak_m[27] -> u_seq.window_start_m[15]
 
-The sign-off command found no ``../shared`` lock folder beside the clean
-clone, so its lock check was not applicable there. The in-tree run of
-8587c9d compared the limits with the locked ones and passed. Every figure of
+The sign-off command found no master copy of the locked limits beside the
+clean clone, so its lock check was not applicable there. The in-tree run of
+8587c9d compared the limits with the master copy and passed. Every figure of
 the clean clone's run equals that of the in-tree run, and the record check
 passed against ``runs/signoff.csv``. No figure differs from the README.
 
