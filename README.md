@@ -67,7 +67,7 @@ Open, listed in `signoff/pending`:
 Known weaknesses: DRC and LVS take the SRAMs as black boxes, and their timing
 and power rest on the kit's typical views, so those figures are estimates.
 Two mutants survive (the sequencer's wait for the reference pass and the
-twiddle capture enable), argued from the RTL in `doc/verification.rst` but
+twiddle capture enable), argued from the RTL in `runs/r07_mutants.rst` and `doc/verification.rst` but
 not proved. Scan capture is timed by the flow, not by the sign-off command,
 whose locked modes are `full`, `half` and `shift`. The router's own antenna
 check is backed by OpenROAD's (see `tools/README.rst`).
