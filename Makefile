@@ -370,15 +370,19 @@ $(BUILD)/place/layout.png: $(BUILD)/place/dcr.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/place/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1
 
+$(BUILD)/place/units.png: $(BUILD)/place/dcr.odb scripts/unit_image.tcl
+	IMAGE_DEF=$(BUILD)/place/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/unit_image.tcl > $(BUILD)/place/unit_image.log 2>&1
+
 $(BUILD)/final/layout.png: $(BUILD)/eco/dcr.odb scripts/layout_image.tcl
-	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ IMAGE_STYLE=routed PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/layout_image.tcl > $(BUILD)/final/layout_image.log 2>&1
 
 $(BUILD)/final/clock.png: $(BUILD)/eco/dcr.odb scripts/clock_image.tcl
 	IMAGE_DEF=$(BUILD)/final/dcr.def IMAGE_PNG=$@ PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash scripts/clock_image.tcl > $(BUILD)/final/clock_image.log 2>&1
 
-image: $(BUILD)/place/layout.png $(BUILD)/final/layout.png $(BUILD)/final/clock.png
+image: $(BUILD)/place/layout.png $(BUILD)/place/units.png $(BUILD)/final/layout.png $(BUILD)/final/clock.png
 
 clean:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/grt $(BUILD)/check \
