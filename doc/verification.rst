@@ -318,3 +318,176 @@ never reaches a register and the comparison is not widened:
        ``ST_MUL_HIGH``, ``ST_ORDER`` and ``ST_DIVIDEND``
      - ``acc`` is written only in ``ST_IDLE`` with ``start`` and in the
        other five steps; it holds otherwise
+
+Limits of the equivalence checks
+--------------------------------
+
+The sign-off compares the routed netlist with the RTL point by point, and
+separately with the synthesized netlist. Against the synthesized netlist
+every point is proved. Against the RTL two limits remain, and the check
+names both in its notes. The figures below are from the sign-off of run 09
+(clean clone of commit f778197). An in-tree sign-off of the same layout left
+the same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compare points against the RTL
+     - proved
+   * - outputs
+     - 99 of 99
+   * - register next states
+     - 5,267 of 5,958
+   * - register clocks and edges
+     - 5,956 of 5,956
+   * - register resets and sets
+     - 5,956 of 5,956
+   * - SRAM input pins
+     - 466 of 468
+
+That is 693 of 18,437 points unproved. We could not find which two points
+the check counts as registers beyond the 5,956 flops of the netlist.
+
+Points left to random runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 693 undecided points rest on 64 random runs of 20,000 cycles, which found
+no difference. The report does not say how much of the logic below those
+runs exercised. The check lists the points in
+``build/signoff/dcr/rtl/points.txt``, and all of them lie in arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers or pins
+     - points
+     - what the RTL computes
+   * - ``u_fft.u_engine_m`` and ``u_fft.u_engine_r``, butterflies
+     - ``xc``, ``xs``, ``yc`` and ``ys``, ``_low_3`` bits 24:4 and
+       ``_high_3`` bits 23:4
+     - 328
+     - 17 x 9 and 17 x 8 partial products of the twiddle multiply
+   * - same
+     - ``wdata0`` and ``wdata1``, all bits
+     - 128
+     - rounded sum of four partial products, or the sum word
+   * - ``u_correct``
+     - ``product_cp``, ``product_cw``, ``product_sp`` and ``product_sw``,
+       bits 33:4
+     - 120
+     - 17 x 17 products of the real-FFT split
+   * - ``u_correct``
+     - ``weighted`` bits 40:4
+     - 37
+     - line index times unwrapped phase
+   * - ``u_correct``
+     - ``delay_ramp`` bits 9:4
+     - 6
+     - ``line_first * delta`` at a start, else ramp plus step
+   * - ``u_correct.u_rotate`` and ``u_correct.u_vector``
+     - 19 and 13 single bits of ``x_q`` and ``y_q`` after iterations 1, 4,
+       7, 10 and 13
+     - 32
+     - two or three chained add or subtract steps, each turned by a sign
+   * - ``u_fit``
+     - ``product`` bits 38:4
+     - 35
+     - 13 x 26 product of the shared multiplier
+   * - ``u_fit``
+     - ``acc`` bits 56:55
+     - 2
+     - the shared 64-bit adder
+   * - ``u_fft``
+     - ``zq_select[0]``, ``u_engine_r.read_addr0[0]``,
+       ``u_engine_m.read_addr1[0]``
+     - 3
+     - bank parity of a correction or butterfly address
+   * - ``u_bank_r1.u_macro/csb0``, ``u_bank_r0.u_macro/csb1``
+     - chip selects
+     - 2
+     - port enables, through the bank parity of the correction addresses
+
+We ruled out the usual causes first. The register list that synthesis writes
+beside its stages shows each of the 691 registers kept under its own name and
+with the same polarity, so none was merged, retimed, inverted or tied off.
+The 99 registers that synthesis removed are unread bits of the two CORDICs
+and of ``u_fit.ref_phase_q`` and ``u_fit.ref_slope_q``, and none of them is
+among the points. No point is a state register or a control counter. The
+two chip selects are formed from registers alone (the engines' capture,
+write and read valids, ``corr_rd`` and ``corr_k``), so SRAM read data does
+not reach them.
+The x in CI's equivalence reference (section Equivalence reference) plays no
+part either. The sign-off reads the RTL with its own front end, and at
+``u_fit.acc`` that x would reach every bit, not only bits 55 and 56.
+
+What remains is the effort of the proof. Synthesis builds each product, and
+each set of sums and products that feeds one register, as one adder tree of
+its own choice with a single carry network, and it rebuilds parity networks
+too. The netlist therefore shares few internal points with the RTL at these
+registers. The CORDIC stages chain two or three adders whose direction
+follows the sign of the step before, and the bank parities are taken over
+computed addresses (``0 - corr_k``, and the butterfly address masked by the
+stage). The sign-off's SAT step gives up on a point after 3,000 conflicts
+(its command is kept in ``build/signoff/dcr/rtl/abc.log.cmd``). Bits 0 to 3
+of every product depend on few inputs and were proved.
+
+This cause is inferred from the point list and the RTL, not shown. The
+check's prover log is empty and gives no reason for each point. We could not
+explain why only scattered bits of the CORDIC stages, two bits of
+``u_fit.acc`` and two of the 16 chip selects ran out while their neighbours
+were proved.
+
+Two other checks bear on these points, and neither replaces the proof:
+
+- CI's equivalence step compares the placed netlist with the RTL at every
+  output and SRAM input pin, without pairing registers. Its proof therefore
+  includes what these datapaths deliver. It passed in the CI run of commit
+  6cbddd2 recorded with run 09. It runs on CI's own placement, and no proof
+  links that netlist to the routed one.
+- The sign-off's gate-level check ran all twelve testbench runs on the routed
+  netlist of run 09 from four starts, and every run compares each record bit
+  for bit with the model. This drives the datapaths with real data but
+  proves nothing.
+
+Scan enable held low
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL has no scan chains, so the sign-off's two comparisons and CI's
+equivalence step hold ``scan_en`` at 0 and leave the 16 ``scan_out`` ports
+out. ``test_mode`` stays free, so capture (``test_mode`` 1, ``scan_en`` 0)
+and the reset bypass lie inside the compared logic, clocks included. No
+equivalence check covers the following:
+
+- the scan input side of each of the 5,956 scan flops that the layout swaps
+  in,
+- the stitching and order of the 16 chains from ``scan_in`` to ``scan_out``,
+- the ``scan_en`` tree to the flops and to the test enables of the clock
+  gates,
+- the SCANCLK side of the SMPCLK and PCLK clock selects, which is taken only
+  with ``test_mode`` and ``scan_en`` both high,
+- the change of ``scan_en`` between shift and capture.
+
+The scan shift simulation of ``make signoff`` covers part of this on the
+routed netlist of run 09, with unit delays and one load pattern. With
+``test_mode`` and ``scan_en`` high it loads all 16 chains, checks each
+chain's length and 1,260 bits at ``scan_out``, and then checks that every one
+of the 5,956 flops holds the bit that its place in the chain list gives. That
+load drives each flop's scan input, the chain order, the ``scan_en`` tree at
+1 and SCANCLK through the selects and clock gates. A scan enable pin stuck
+at 1 fails the equivalence, and one stuck at 0 fails the load.
+
+After one capture pulse with ``scan_en`` low, the unload compares only the
+207 flops whose captured value the simulation predicts (10 from tie cells, 57
+from held ports, 140 from other flops). The other 5,749 flops are not
+predicted, and 224 flops were unknown after the pulse. The testbench's
+``regs`` run, which the sign-off's gate-level check repeats on the routed
+netlist from four starts, also shifts ones through every chain for 600
+SCANCLK cycles. It fails unless ``scan_out`` then shows all ones, or all
+zeros with the block still answering reads as the RTL does, so it is a much
+weaker check.
+
+Shift timing is the sign-off's ``shift`` mode and capture timing the flow's
+``capture`` mode (Wincanton-DCR integration notes, section Test). The
+``scan_en`` change is simulated once and proved nowhere. ``scan_en`` high
+with ``test_mode`` low is no operating mode, and no check covers it.
