@@ -82,7 +82,7 @@ $(BUILD)/pdn/dcr.odb: $(BUILD)/pdn/inputs.sha
 pdn: $(BUILD)/pdn/dcr.odb
 
 # PLACEMENT
-$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/dcr.odb flow/place.tcl flow/settings_place.tcl \
+$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/dcr.odb flow/place.tcl flow/settings_place.tcl flow/settings_floorplan.tcl \
   $(FLOW_COMMON) $(SCAN_SCRIPTS) $(SDC_INPUTS) $(LAYOUT_LIBS)
 	$(inputs_hash)
 

@@ -65,7 +65,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREES
-clock_tree_synthesis
+clock_tree_synthesis -max_slew $tree_max_slew
 report_cts -out_file $build_dir/cts/tree.rpt
 
 # RATE GATES

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/settings_floorplan.tcl
 source $flow_dir/settings_place.tcl
 set_thread_count $threads
 read_stage pdn
@@ -11,8 +12,118 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
+# CORRECTION REGION
+# Left free, the correction unit spreads over the west band, the middle band
+# and the strip below the history bank, and the clock gate that serves all
+# its registers then needs 2 ns of tree. For global placement alone its
+# cells are held in a region beside the average banks, which it reads and
+# writes, between the west band and the banks' channel.
+set block [ord::get_db_block]
+lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+set average_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_avg_(re|im)[./]} [$inst getName]]} {
+    lappend average_boxes [$inst getBBox]
+  }
+}
+if {[llength $average_boxes] != 2} {
+  utl::error FLW 61 "expected two average banks, found [llength $average_boxes]"
+}
+set region_x1 [expr {$core_lx + $west_band}]
+set region_x2 [expr {min([ord::dbu_to_microns [[lindex $average_boxes 0] xMin]], \
+  [ord::dbu_to_microns [[lindex $average_boxes 1] xMin]]) - $macro_channel}]
+set region_y1 [expr {min([ord::dbu_to_microns [[lindex $average_boxes 0] yMin]], \
+  [ord::dbu_to_microns [[lindex $average_boxes 1] yMin]])}]
+set region_y2 [expr {max([ord::dbu_to_microns [[lindex $average_boxes 0] yMax]], \
+  [ord::dbu_to_microns [[lindex $average_boxes 1] yMax]])}]
+
+# Only registers and clock gates keep their unit's name after synthesis.
+# Every other cell takes the unit that most of its neighbours on small nets
+# belong to, round by round.
+set unit [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {^(u_fft\.u_engine_[^.]+|[^.]+)\.} [$inst getName] -> name]} {
+    dict set unit $inst $name
+  } else {
+    lappend unnamed $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $unnamed {
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $unit_label_net_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend list [$other getInst]
+      }
+    }
+  }
+  dict set neighbours $inst $list
+}
+for {set round 1} {$round <= $unit_label_rounds} {incr round} {
+  set changed 0
+  foreach inst $unnamed {
+    set votes [dict create]
+    foreach other [dict get $neighbours $inst] {
+      if {[dict exists $unit $other]} {
+        dict incr votes [dict get $unit $other]
+      }
+    }
+    if {![dict size $votes]} {
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    if {![dict exists $unit $inst] || [dict get $unit $inst] ne $best} {
+      dict set unit $inst $best
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set labelled 0
+foreach inst $unnamed {
+  if {[dict exists $unit $inst]} {
+    incr labelled
+  }
+}
+
+set region [odb::dbRegion_create $block correct_region]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $region_x1 $region_y1 $region_x2 $region_y2] {ord::microns_to_dbu $value}]
+set group [odb::dbGroup_create $region correct_group]
+set region_area 0.0
+dict for {inst name} $unit {
+  if {$name eq "u_correct"} {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set region_area [expr {$region_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts [format "correction region: %d cells, %.0f um2 in (%.0f %.0f) to (%.0f %.0f) um, %.0f %% full; %d of %d unnamed cells labelled in %d rounds" \
+  [llength [$group getInsts]] $region_area $region_x1 $region_y1 $region_x2 $region_y2 \
+  [expr {100.0 * $region_area / (($region_x2 - $region_x1) * ($region_y2 - $region_y1))}] \
+  $labelled [llength $unnamed] [expr {min($round, $unit_label_rounds)}]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Later steps add clock and repair buffers that belong to no group, and
+# legalization would push them out of the region, so it goes once the cells
+# have their places.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # SCAN CHAINS
 if {[scan_scripts_ready]} {

@@ -15,6 +15,12 @@ set modes [dict keys $mode_sdc]
 set root_fanout_limit 16
 set root_cell_pitch 8.0                ;# um between the select, the rate gates and the OR
 
+# The builder's own aim, 0.16 ns at ss, gives nine to ten stages from the
+# root to the farthest registers. At 0.20 ns each stage drives longer wires,
+# and the registers' clock pins still see under 0.15 ns at the typical
+# corner, the sign-off's limit.
+set tree_max_slew 0.20                 ;# ns at ss
+
 # SCANCLK reaches the PCLK select through delay cells, slowest first, which
 # bring the PCLK tree to the SMPCLK tree in shift mode.
 set scan_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}

@@ -5,6 +5,13 @@
 set place_density 0.30
 set place_seed 1
 
+# CORRECTION REGION
+# A cell without a unit name takes its neighbours' unit over nets of up to
+# unit_label_net_limit pins, so that enables and resets do not pull whole
+# units together.
+set unit_label_net_limit 32
+set unit_label_rounds 20
+
 # PORTS
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set case_inputs {test_mode scan_en}
