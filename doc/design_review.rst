@@ -124,3 +124,57 @@ run that covers it. Testbench runs are the ``+test=`` entries of
      - The record on offer holds; one more waits; a third is dropped whole and
        counted in ``DROPS``; processing never stalls.
      - run ``backpressure``
+
+Review of the DSPCLK root
+-------------------------
+
+The slow-corner insertion limit was the last target missed at release 1.0.
+Moving the rate gates from the SMPCLK select's output to the ``smpclk`` pin,
+with SCANCLK reaching DSPCLK through a gate of its own, takes the scan select
+off DSPCLK's path. That change to the clocking was reviewed before it went
+into the RTL, by a reviewer who had no part in it and read only the
+specification, the plan and the proposal. The reviewer worked the cases
+below by hand, in a zero-delay simulation of the clock generation built from
+the kit's cell models, and with static timing of that netlist at the slow and
+fast corners. The proposal was then changed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The proposed SCANCLK gate is a latch-based clock gate on ``scanclk``.
+       In mission mode a test pin that idles high never opens its latch, so
+       the latch keeps its power-up state, and DSPCLK is unknown or stuck
+       high.
+     - serious
+     - SCANCLK passes an AND with the shift select (``test_mode`` and
+       ``scan_en``) instead, whose output is low in every other mode.
+     - ``make reset-x`` with ``scanclk`` held high, which checks that no
+       block clock is unknown; it failed on the proposal
+   * - With the rate gates on the pin and forced open by ``scan_en``, DSPCLK
+       in shift is ``smpclk`` ORed with SCANCLK, so a digitizer clock that
+       runs or idles high during shift corrupts the DSPCLK chains.
+     - minor
+     - Both rate gates are closed in shift (enable ANDed with the inverted
+       shift select, test enable tied low).
+     - scan shift simulation with ``smpclk`` running during shift; it failed
+       on the proposal (381 of 1,260 shifted bits wrong)
+   * - The half-rate gate's enable, launched by SCANCLK in shift, reaches a
+       gate clocked by ``smpclk``, which has no clock in shift mode, so its
+       gating check is unconstrained.
+     - minor
+     - Removed by the fix above: the enable is constant in shift.
+     - check of unconstrained endpoints at global route (``make ci``)
+
+Cases worked that held: rate switching (both gates still latch in the same
+``smpclk`` low phase, shortest DSPCLK phase 6.25 ns over 200 switches),
+``dsp_edge_next`` against every DSPCLK edge, the gating checks of the rate
+gates (hold 1.39 ns and setup over 7 ns), capture with the full-rate gate
+forced on, entry into and exit from shift with every clock low, resets in
+test mode, and the crossing skew, since the DSPCLK root now trails the
+SMPCLK root by 0.18 ns instead of 0.57 ns. Tree latencies after layout were
+not part of the review. They are in ``runs/r10_clock_insertion.rst``.

@@ -324,8 +324,9 @@ order.
 
 At power-up:
 
-1. Start ``smpclk`` and ``pclk``, and hold ``test_mode``, ``scan_en`` and
-   ``scanclk`` low.
+1. Start ``smpclk`` and ``pclk``, and hold ``test_mode`` and ``scan_en``
+   low. ``scanclk`` may be low or high, since no block clock depends on it
+   outside shift.
 2. Assert ``smp_rst_n`` and ``presetn``. The four-state reset simulation of
    run 09 (``make reset-x``) holds both low for 200 ns with the clocks
    running, and finds ``pready``, ``pslverr``, ``res_valid`` and ``scan_out``
@@ -486,9 +487,10 @@ cycles, 16.72 us at 25 MHz.
 ``test_mode`` is static. It is tied low in the application and held high for
 the whole test. A test runs as follows:
 
-- Shift with ``test_mode`` and ``scan_en`` high. The scan selects then pass
-  ``scanclk``, at 25 MHz at most, to every flop, while ``smpclk`` and
-  ``pclk`` are held low. ``scan_in`` and ``scan_out`` have 10 ns input and
+- Shift with ``test_mode`` and ``scan_en`` high. The scan selects and the
+  scan AND then pass ``scanclk``, at 25 MHz at most, to every flop, and both
+  rate gates are closed, so ``smpclk`` may keep running. ``pclk`` is held
+  low. ``scan_in`` and ``scan_out`` have 10 ns input and
   output budgets against the mean SCANCLK arrival at the port registers.
 - Capture with ``test_mode`` high and ``scan_en`` low. The tester applies one
   ``smpclk`` pulse in a cycle of the functional period (12.5 ns, 6.25 ns

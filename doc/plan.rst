@@ -391,7 +391,7 @@ Clocking
      - 25 ns, 6.25 ns high
      - DSPCLK select
    * - DSPCLK
-     - OR of the two clock gates
+     - OR of the two rate gates and the gated scan clock
      - 12.5 or 25 ns
      - FFT, correction, fit, sequencer, every macro
    * - PCLK
@@ -403,13 +403,21 @@ Clocking
      - 40 ns
      - every scan flop in shift mode
 
-The SMPCLK pin feeds a scan select whose output is the root of every
-SMPCLK-derived clock. Two clock gates (sky130_fd_sc_hd__sdlclkp) hang on that
-root. The full-rate gate is enabled at full rate and whenever ``test_mode`` is
-high. The half-rate gate is enabled on every second SMPCLK cycle at half rate.
-Their outputs are ORed into DSPCLK. Both gates latch their enables in the same
+The SMPCLK pin feeds a scan select whose output is the root of the SMPCLK
+tree. Two rate gates (sky130_fd_sc_hd__sdlclkp) take the pin itself. The
+full-rate gate is enabled at full rate and whenever ``test_mode`` is high. The
+half-rate gate is enabled on every second SMPCLK cycle at half rate. Their
+outputs are ORed into DSPCLK. Both gates latch their enables in the same
 SMPCLK low phase, so a rate switch takes effect between two whole SMPCLK
 pulses, DSPCLK never stops, and no DSPCLK phase is shorter than 6.25 ns.
+The enables are registers on the SMPCLK tree, launched up to 3.5 ns after the
+pin's edge, and reach the gates well inside the low phase that follows.
+
+In shift (``test_mode`` and ``scan_en`` both high) both rate gates are closed
+and their test enables are tied low, so nothing that ``smpclk`` does reaches
+DSPCLK. SCANCLK reaches the OR through an AND with the same shift select
+instead, and the select only changes while every clock is low. In every
+other mode that AND holds its output low, whatever level ``scanclk`` has.
 
 The enables are SMPCLK registers, so during an SMPCLK cycle their OR
 (``dsp_edge_next``) says whether the next SMPCLK edge is also a DSPCLK edge.
@@ -425,22 +433,22 @@ Every transfer between SMPCLK and DSPCLK follows two rules:
 Levels (configuration, window information) need no qualification, because
 every path between SMPCLK, DIV2 and DSPCLK is timed as one SMPCLK period.
 
-The insertion delay budget at the slow corner is 1.5 ns from the pin to the
+The insertion delay budget at the slow corner was 1.5 ns from the pin to the
 DSPCLK root (input buffer 0.3, scan select 0.5, clock gate 0.4, OR 0.3) and
-2.0 ns for the tree,
-against the 3.5 ns limit. SMPCLK sinks share the root with DSPCLK, and the
+2.0 ns for the tree, against the 3.5 ns limit. With the rate gates on the pin
+the DSPCLK root passes two cells (rate gate 0.31 ns, OR 0.23 ns at the slow
+corner) where it passed three, and the scan select (0.32 ns) now lies on the
+SMPCLK tree's path alone. SMPCLK sinks share the root with DSPCLK, and the
 tree balances the two at the crossing registers (gearbox, twiddle and history
 requests, results) to within 0.6 ns at every corner.
 
-On the layout the two rate gates and the OR stand in the row beside the
-SMPCLK select, so the select drives short wires, and DSPCLK leaves the OR
-0.88 ns after the pin at the slow corner, well inside its 1.5 ns. The tree
-takes the rest. The port-1 clock pins of the SRAMs lie at the far edges of
-their macros, 2.3 to 2.9 mm from the select, and the tree builder reaches
-them in nine to ten stages of about 0.3 ns each at the slow corner, so the
-tree needs about 2.8 ns instead of 2.0. Insertion at the slow corner is
-therefore about 0.2 ns over the limit (``runs/r06_rtl_freeze.rst``). The
-typical and fast corners, and every skew limit, are met.
+On the layout the select stands at the ``smpclk`` pin, with the rate gates,
+the AND and the OR in the same row, and DSPCLK leaves the OR about 0.6 ns
+after the pin at the slow corner. The tree takes the rest. Its branches
+behind the unit clock gates set the insertion delay, and the correction
+unit's gate serves 1,490 registers, so placement holds that unit's cells
+beside the average banks, which keeps its branch to about 1.3 ns. The figures
+of the layout are in ``runs/r10_clock_insertion.rst``.
 
 Modes
 -----
@@ -527,3 +535,6 @@ Every functional flop is a scan flop on one of sixteen chains, split by clock
 domain and stitched by placement. No chain ends on a synchronizer's first
 stage. Clock gates on the capture lanes, each engine, the correction unit and
 the fit use sky130_fd_sc_hd__sdlclkp with the test enable tied to ``scan_en``.
+The two rate gates have their test enables tied low, since shift closes them
+and SCANCLK reaches DSPCLK through the scan AND. The tester holds every clock
+low while ``scan_en`` changes.

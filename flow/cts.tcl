@@ -11,12 +11,17 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 estimate_parasitics -placement
 
 # CLOCK ROOTS
-# Each tree starts at its scan select. The two rate gates and the OR hang on
-# the SMPCLK root, so DSPCLK's tree lies below the OR and is balanced with
-# SMPCLK at the crossing registers. The SRAM clock pins are sinks of DSPCLK's
-# tree like the flops.
+# SMPCLK and PCLK start at their scan selects. The two rate gates take the
+# smpclk pin itself, and DSPCLK starts at the OR behind them, so its tree is
+# balanced with SMPCLK's at the crossing registers. The SRAM clock pins are
+# sinks of DSPCLK's tree like the flops.
 proc select_output {port} {
-  set input [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  set input {}
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    if {[string match *mux2* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend input $pin
+    }
+  }
   if {[llength $input] != 1} {
     utl::error FLW 23 "$port reaches [llength $input] pins, expected its scan select alone"
   }
@@ -37,7 +42,13 @@ set_mode full
 set smp_root [select_output smpclk]
 set p_root [select_output pclk]
 set dsp_root [get_property [get_clocks DSPCLK] sources]
-set rate_gates [driver_cells [get_cells -of_objects $dsp_root]]
+set root_cells [driver_cells [get_cells -of_objects $dsp_root]]  ;# rate gates and the scan clock's AND
+set rate_gates {}
+foreach cell $root_cells {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [get_property $cell ref_name]]} {
+    lappend rate_gates $cell
+  }
+}
 set gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 puts "clock roots: SMPCLK [get_full_name $smp_root], PCLK [get_full_name $p_root], DSPCLK [get_full_name $dsp_root]"
 puts "rate gates: [lmap gate $rate_gates {get_full_name $gate}], clock gates: [llength $gates]"
@@ -45,16 +56,22 @@ set_dont_touch [get_cells -of_objects [list $smp_root $p_root $dsp_root]]
 set_dont_touch $gates
 
 # ROOT CELLS
-# Placement leaves the two rate gates and the OR near their enable logic,
-# some 400 um from the SMPCLK select, and the select then drives that wire
-# with a slow edge. The three cells go into the row beside the select, so
-# that the select sees short wires and DSPCLK starts at the pin.
+# Placement leaves the rate gates and the OR near their enable logic, and
+# the select up to 300 um from its pin, so that the pin and the select drive
+# long wires with slow edges. The select goes to the row at the smpclk pin
+# and the DSPCLK root cells into the same row beside it.
 set block [ord::get_db_block]
 set select [$block findInst [get_full_name [get_cells -of_objects $smp_root]]]
-lassign [$select getLocation] select_x select_y
+set pin_box [[$block findBTerm smpclk] getBBox]
+lassign [ord::get_core_area] core_lx core_ly core_ux core_uy
+set select_x [ord::microns_to_dbu [expr {$core_lx + 2.0}]]
+set select_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$select setDoNotTouch 0
+$select setLocation $select_x $select_y
+$select setDoNotTouch 1
 set step [ord::microns_to_dbu $root_cell_pitch]
 set offset $step
-foreach cell [concat $rate_gates [get_cells -of_objects $dsp_root]] {
+foreach cell [concat $root_cells [get_cells -of_objects $dsp_root]] {
   set inst [$block findInst [get_full_name $cell]]
   $inst setDoNotTouch 0
   $inst setLocation [expr {$select_x + $offset}] $select_y
@@ -64,19 +81,26 @@ foreach cell [concat $rate_gates [get_cells -of_objects $dsp_root]] {
 detailed_placement
 estimate_parasitics -placement
 
+# The clock net of each rate gate, which the tree must leave as it is
+set gate_clock_nets [dict create]
+foreach gate $rate_gates {
+  set inst [$block findInst [get_full_name $gate]]
+  dict set gate_clock_nets [get_full_name $gate] [[$inst findITerm CLK] getNet]
+}
+
 # CLOCK TREES
 clock_tree_synthesis -max_slew $tree_max_slew
 report_cts -out_file $build_dir/cts/tree.rpt
 
 # RATE GATES
 # In full mode the half-rate gate is closed, and the builder hangs it on a
-# leaf of the SMPCLK tree like a register. Both gates go back onto the root
-# net, so that DSPCLK arrives alike at both rates.
-set root_net [$block findNet [get_full_name [get_nets -of_objects $smp_root]]]
+# leaf of a tree like a register. Both gates go back onto the smpclk net, so
+# that DSPCLK arrives alike at both rates.
 foreach gate $rate_gates {
   set inst [$block findInst [get_full_name $gate]]
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
+  set root_net [dict get $gate_clock_nets [get_full_name $gate]]
   if {$old_net eq $root_net} {
     continue
   }

@@ -41,7 +41,7 @@ module reset_x_tb;
     .res_data  (res_data),
     .res_valid (res_valid),
     .res_ready (1'b1),
-    .scanclk   (1'b0),
+    .scanclk   (1'b1),
     .scan_en   (1'b0),
     .test_mode (1'b0),
     .scan_in   (16'h0),
@@ -55,14 +55,17 @@ module reset_x_tb;
     forever #10.0 pclk = ~pclk;
   end
 
-  // CONTROL OUTPUTS
+  // CONTROL OUTPUTS AND CLOCKS
+  // scanclk idles high here, as a pulled-up test pin would, and no block
+  // clock may then be unknown.
   always @(negedge smpclk or negedge pclk) begin
     if (judging) begin
       checked = checked + 1;
-      if ($isunknown({pready, pslverr, res_valid, scan_out})) begin
+      if ($isunknown({pready, pslverr, res_valid, scan_out, dut.u_clkgen.smp_clk, dut.u_clkgen.dsp_clk, dut.u_clkgen.p_clk})) begin
         unknown = unknown + 1;
         if (unknown < 10)
-          $display("RESET X FAIL at %0t: pready %b pslverr %b res_valid %b scan_out %b", $time, pready, pslverr, res_valid, scan_out);
+          $display("RESET X FAIL at %0t: pready %b pslverr %b res_valid %b scan_out %b clocks %b%b%b", $time, pready, pslverr, res_valid, scan_out,
+            dut.u_clkgen.smp_clk, dut.u_clkgen.dsp_clk, dut.u_clkgen.p_clk);
       end
     end
   end

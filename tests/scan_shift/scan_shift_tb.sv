@@ -6,6 +6,7 @@ module scan_shift_tb;
 
   reg         scanclk = 1'b0;
   reg         smpclk = 1'b0;
+  reg         smpclk_running = 1'b0;  // smpclk free-running while scan_en is high
   reg         pclk = 1'b0;
   reg         scan_en = 1'b1;
   reg  [15:0] scan_in = 16'h0;
@@ -64,6 +65,10 @@ module scan_shift_tb;
   integer index;
   reg     failed;
 
+  // The digitizer's clock may keep running through shift, and must not reach
+  // any chain. It stops low before each change of scan_en.
+  always #6.25 if (smpclk_running) smpclk = ~smpclk;
+
   task scan_pulse;
     begin
       #SCAN_HALF scanclk = 1'b1;
@@ -85,6 +90,7 @@ module scan_shift_tb;
     // Each bit must leave scan_out exactly the chain's length of clocks after
     // it entered, and the walking one that leads shows an extra or missing
     // flop at once.
+    #1 smpclk_running = 1'b1;
     for (cycle = 0; cycle < LOAD_CYCLES; cycle = cycle + 1) begin
       scan_in = load_in[cycle];
       scan_pulse;
@@ -126,6 +132,8 @@ module scan_shift_tb;
     // CAPTURE
     // scan_en falls while every clock is low, so the selects pass smpclk and
     // pclk and the gate latches settle before the one pulse on both.
+    smpclk_running = 1'b0;
+    smpclk = 1'b0;
     scan_in = 16'h0;
     #(SCAN_HALF / 2.0) scan_en = HOLD_SCAN_EN;
     #(SCAN_HALF / 2.0);
@@ -136,6 +144,7 @@ module scan_shift_tb;
     pclk = 1'b0;
     #(SCAN_HALF / 2.0) scan_en = 1'b1;
     #(SCAN_HALF / 2.0);
+    smpclk_running = 1'b1;
 
     // UNLOAD
     for (cycle = 0; cycle < LONGEST; cycle = cycle + 1) begin
