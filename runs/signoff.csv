@@ -1,15 +1,15 @@
 name,figure,value
 dcr,bench_refresh_dsp_cycles,5602
-dcr,cell_area_um2,524270
+dcr,cell_area_um2,502476
 dcr,core_area_um2,5.80851e+06
 dcr,die_area_um2,5.91026e+06
 dcr,excepted_endpoints,920
 dcr,exceptions,18
-dcr,hold_slack_ns,0.116029
+dcr,hold_slack_ns,0.051131
 dcr,max_delays_ns,10
 dcr,period_ns,12.5
-dcr,power_mw,100.353
-dcr,setup_slack_ns,1.08096
-dcr,synth_cells,40413
-dcr,timed_endpoints,39387
-dcr,wire_length_um,3.22838e+06
+dcr,power_mw,99.0822
+dcr,setup_slack_ns,0.856359
+dcr,synth_cells,39813
+dcr,timed_endpoints,39386
+dcr,wire_length_um,3.12089e+06
