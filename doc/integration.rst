@@ -5,40 +5,47 @@ The block is one flat hard macro, ``dcr``, of 2,219.50 by 2,662.88 um in
 sky130 (sky130_fd_sc_hd cells and eight SRAM macros). It is placed with its
 west edge against the acquisition hub, which drives the digitizer port, the
 APB port and both functional clocks, and takes the results. The sign-off
-passes on the block, and one item stays open in ``signoff/pending``. Its SMPCLK
-and DSPCLK trees miss the 3.5 ns insertion limit at the slow corner, SMPCLK
-at 3.711 ns and DSPCLK at 3.700 ns. These notes give what the chip must
-provide and what it can expect at the block's edge.
+passes on the block, and the clock report finds its SMPCLK and DSPCLK trees
+within the 3.5 ns insertion limit at every corner, with 3.314 ns on SMPCLK and
+3.349 ns on DSPCLK at the slow corner. No item stays open. These notes give
+what the chip must provide and what it can expect at the block's edge.
 
-Every figure below was read on the routed block of run 09
-(``runs/r09_release.rst``), the release run, which is ``make signoff`` and
-``make handoff`` from a clean clone of the release commit. The block's last
-flow change is commit 3bd70c2, which adds a scan capture mode that the flow
-times and hold-repairs from the clock tree on, and commit 8587c9d records its
-sign-off. The figures come from four sources:
+Release 1.0 (run 09) missed that limit at the slow corner.
+``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds
+the correction unit beside the average banks, the tree builder aims at a
+0.20 ns slew, and the rate gates take the ``smpclk`` pin, so that DSPCLK's
+root passes two cells instead of three.
 
-- The sign-off of run 09 is the whole sign-off on that block, which passes
+Every figure below was read on the routed block of run 11
+(``runs/r11_release.rst``), the release run of commit b2b13c6. That run is
+``make signoff`` from a clean clone of the commit, whose figures equal those
+of the in-tree sign-off that recorded them, and ``make handoff`` on the
+in-tree build. The
+block's last changes are commits e51b839 (placement and tree settings) and
+a48deef (the clock structure), and commit b2b13c6 records their sign-off. The
+figures come from four sources:
+
+- The sign-off of run 11 is the whole sign-off on that block, which passes
   all 30 of its checks and is recorded in ``runs/signoff.csv``.
-- The clock report is ``make clock-report`` on run 09's block, with one log
-  per corner under ``build/clock``.
-- The port timing run is static timing of run 09's block by the router at
-  each corner in the ``full`` mode, with that mode's constraints (5% OCV
-  included) and the parasitics that the clock report extracted. It was run
-  read-only for these notes and is not a make target.
+- The clock report is ``make clock-report`` on run 11's block, with one log
+  per corner under ``build/clock``. The hand-off package holds a second run
+  of it with the same results.
+- The port timing run is the flat static timing of run 11's block that
+  ``make handoff`` runs at each corner for its Liberty check, in every mode,
+  with that mode's constraints (5% OCV included) and the parasitics of the
+  hand-off views. The slowest result path was reported from the same block
+  and parasitics for these notes, read-only and outside any make target.
 - Pins and straps are measured on the routed DEF, ``build/final/dcr.def``.
 
-A few figures that were not measured again are older, and each names the run
-that made it. The eleven attempts of run 08 (``runs/r08_clock_insertion.rst``)
-did not bring the slow-corner insertion under the limit without breaking
-another one, so the stock tree stays. The port figures below are timed with
-the clocks of this layout, so they already include that insertion.
+The port figures below are timed with the clocks of this layout, so they
+already include its insertion delay.
 
 Outline and pins
 ----------------
 
 The die is 2,219.50 x 2,662.88 um with its origin at the south-west corner,
 and the core 2,199.26 x 2,641.12 um inside a 10 um margin (sign-off of run
-09). All 208 functional pins are on the west edge on met3, and the 35 test
+11). All 208 functional pins are on the west edge on met3, and the 35 test
 pins on the south edge on met2. A met3 pin is 0.80 um deep and 0.30 um wide,
 a met2 pin 0.49 um deep and 0.14 um wide, both on the die edge.
 
@@ -48,8 +55,8 @@ apart (12.24 or 12.92 um, 12.67 um on average), and on the south edge 26 or
 27 met2 tracks apart (11.96 or 12.42 um, 12.35 um on average). Buses run from
 their highest bit down, north to south on the west edge and west to east on
 the south edge. The positions below are pin centres measured on the routed
-DEF of run 09. The floorplan and placed DEFs hold the same positions, and the
-block of run 06 had them too.
+DEF of run 11. The floorplan and placed DEFs hold the same positions, and the
+block of run 09 had them too.
 
 West edge, x = 0, from north to south:
 
@@ -124,7 +131,7 @@ The hub's order is written once, as ``west_pin_order`` and
 pins. ``scripts/check_floorplan.tcl`` (``make check-floorplan``, run in CI at
 the floorplan and at the placement) fails when a pin leaves its edge, its
 layer or its place in those lists, and ``make check-floorplan-faults`` shows
-it failing on a DEF with a moved pin. It passed on the block of run 09.
+it failing on a DEF with a moved pin. It passed on the block of run 11.
 
 The abstract obstructs every layer from li1 to met5 over the whole block, so
 no chip wiring can cross it. The timing takes every input as driven by a
@@ -152,17 +159,39 @@ Clocks
      - 0.6 / 0.05 ns
    * - ``scanclk``
      - 25 MHz (40 ns), 20 ns high, in scan shift only
-     - held low outside shift
+     - unused outside shift, where its level does not matter
      - 1.2 / 0.05 ns
 
-DIV2 and DSPCLK are made inside the block from SMPCLK, so full and half rate
-look the same at every pin. The SRAMs' read data follows the falling clock
-edge, and a DSPCLK pulse is always one whole SMPCLK pulse, so the high phase
-of ``smpclk`` matters as much as its period. The hub's jitter and duty-cycle
-error together must fit inside the uncertainty in the table.
+DIV2 and DSPCLK are made inside the block from ``smpclk``, so full and half
+rate look the same at every pin. The SRAMs' read data follows the falling
+clock edge, and a DSPCLK pulse is always one whole SMPCLK pulse, so the high
+phase of ``smpclk`` matters as much as its period. The hub's jitter and
+duty-cycle error together must fit inside the uncertainty in the table.
+
+The ``smpclk`` pin feeds the SMPCLK scan select (sky130_fd_sc_hd__mux2_4),
+whose output roots the SMPCLK tree, and the two rate gates
+(sky130_fd_sc_hd__sdlclkp_4) directly. DSPCLK is rooted at a three-input OR
+(sky130_fd_sc_hd__or3_4) of the two gated clocks and of ``scanclk`` passed
+through an AND (sky130_fd_sc_hd__and2_4) with the shift select, which is
+``test_mode`` and ``scan_en`` both high. ``pclk`` reaches PCLK through a scan
+select of its own. In the layout of run 11 the SMPCLK select stands at the
+``smpclk`` pin, with the rate gates, the AND and the OR beside it in the same
+row. The tree reaches the select from the pin through four clock buffers
+(about 1.1 ns at the slow corner), while the rate gates sit on the pin's net
+itself.
+
+In shift both rate gates are closed, because their enables are ANDed with the
+inverted shift select and their test enables are tied low. Nothing that
+``smpclk`` does then reaches DSPCLK, so ``smpclk`` may keep running during
+shift. In every other mode the AND holds its output low, whatever level
+``scanclk`` has. The scan selects and the AND switch on ``scan_en``, so every
+clock must be low while it changes (see Test). The clock generation is
+described in *Wincanton-DCR implementation plan*, section *Clocking*, and the
+review of this structure in *Design review*, section *Review of the DSPCLK
+root*.
 
 Insertion delay from the pin, range over the sinks of each clock, without
-derates (``make clock-report`` on run 09's block, limit 3.5 ns):
+derates (``make clock-report`` on run 11's block, limit 3.5 ns):
 
 .. list-table::
    :header-rows: 1
@@ -174,32 +203,32 @@ derates (``make clock-report`` on run 09's block, limit 3.5 ns):
      - ff_n40C_1v95 (ns)
    * - SMPCLK
      - 1,670
-     - 3.516 to 3.711
-     - 1.874 to 1.982
-     - 1.236 to 1.315
+     - 3.228 to 3.314
+     - 1.736 to 1.791
+     - 1.153 to 1.198
    * - DSPCLK, full rate
      - 4,213
-     - 3.410 to 3.700
-     - 1.816 to 2.001
-     - 1.191 to 1.323
+     - 3.190 to 3.349
+     - 1.716 to 1.805
+     - 1.132 to 1.207
    * - DSPCLK, half rate
      - 4,213
-     - 3.392 to 3.681
-     - 1.806 to 1.991
-     - 1.185 to 1.317
+     - 3.170 to 3.329
+     - 1.708 to 1.797
+     - 1.127 to 1.202
    * - PCLK
      - 89
-     - 1.267 to 1.274
-     - 0.689 to 0.698
-     - 0.470 to 0.477
+     - 1.288 to 1.297
+     - 0.714 to 0.719
+     - 0.486 to 0.491
    * - skew at the SMPCLK and DSPCLK crossings, full / half rate
-     - 1,976
-     - 0.259 / 0.277
-     - 0.149 / 0.159
-     - 0.118 / 0.125
+     - 1,977 (1,976 at ff_n40C_1v95)
+     - 0.119 / 0.140
+     - 0.067 / 0.074
+     - 0.052 / 0.057
 
 The port budgets below are referred to the mean clock arrival at the port
-registers, which the sign-off of run 09 measured as:
+registers, which the sign-off of run 11 measured as:
 
 .. list-table::
    :header-rows: 1
@@ -211,19 +240,23 @@ registers, which the sign-off of run 09 measured as:
      - ff_n40C_1v95 (ns)
    * - SMPCLK
      - 574
-     - 3.605
-     - 1.966
-     - 1.304
+     - 3.285
+     - 1.793
+     - 1.196
    * - PCLK
      - 80
-     - 1.288
-     - 0.708
-     - 0.483
+     - 1.340
+     - 0.752
+     - 0.510
    * - SCANCLK, shift mode
-     - 680
-     - 4.995
-     - 2.711
-     - 1.795
+     - 677
+     - 4.263
+     - 2.336
+     - 1.554
+
+In the rate modes every port register lies within 0.05 ns of the mean. In
+shift the earliest lies 0.75 ns ahead of the mean at the slow corner
+(0.41 ns typical, 0.28 ns fast).
 
 Port timing
 -----------
@@ -245,48 +278,46 @@ registers:
      - hold slack ss / tt / ff (ns)
    * - ``dig_data``, ``dig_valid``
      - change from 1.2 ns, stable by 5.6 ns after the ``smpclk`` pin
-     - 3.065 / 5.052 / 5.579
-     - 2.323 / 1.695 / 1.547
+     - 3.701 / 5.327 / 5.755
+     - 2.017 / 1.489 / 1.430
    * - ``res_data``, ``res_valid``
      - 5.0 ns output delay, SMPCLK
-     - 5.227 / 6.142 / 6.505
-     - 0.989 / 0.493 / 0.300
+     - 4.110 / 5.572 / 6.105
+     - 2.098 / 1.069 / 0.669
    * - ``res_ready``
      - 5.0 ns input delay, SMPCLK
-     - 1.296 / 4.099 / 5.225
-     -
+     - 2.548 / 4.746 / 5.606
+     - 0.494 / 0.215 / 0.106
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - 10 ns input delay, PCLK
-     - 4.423 / 6.701 / 7.652
-     - 1.377 / 0.720 / 0.439
+     - 3.461 / 6.457 / 7.589
+     - 0.721 / 0.333 / 0.181
    * - ``prdata``, ``pready``, ``pslverr``
      - 10 ns output delay, PCLK
-     - 7.244 / 8.269 / 8.660
-     - 1.190 / 0.592 / 0.360
+     - 7.706 / 8.526 / 8.846
+     - 1.161 / 0.575 / 0.351
 
-The slacks are the sign-off's of run 09, worst over the ports of each row, and
-the ``half`` mode gives the same figures. The sign-off reports the worst hold
-path of each endpoint, and none of those starts at ``res_ready``, so the table
-leaves its hold slack open. The port timing run on run 09's block reports the
-worst path from each port and finds 1.39 / 0.66 / 0.43 ns of hold slack at
-``res_ready``. Its other port slacks differ from the sign-off's by up to
-0.16 ns, because it reads the clock report's parasitics and its constraints
-pick their reference register before those are read.
+The slacks are the sign-off's of run 11, worst over the ports of each row, and
+the ``half`` mode gives the same figures. The sign-off reports the worst path
+of each endpoint. The ``res_ready`` hold slack is the least hold slack of the
+``full`` and ``half`` modes at every corner, with +0.106 ns into
+``u_results.beat[0]`` at the fast corner.
 
 From the digitizer slacks we derive the window that the block would still
 accept, a change of ``dig_data`` between 1.2 ns less the hold slack and
 5.6 ns plus the setup slack after the ``smpclk`` rise at the pin. That is
--1.12 to 8.66 ns at the slow corner, -0.50 to 10.65 ns typical and -0.35 to
-11.18 ns fast, so -0.35 to 8.66 ns over all corners (derived from the
-sign-off of run 09). The hub must still meet the 1.2 and 5.6 ns of the
+-0.82 to 9.30 ns at the slow corner, -0.29 to 10.93 ns typical and -0.23 to
+11.36 ns fast, so -0.23 to 9.30 ns over all corners (derived from the
+sign-off of run 11). The hub must still meet the 1.2 and 5.6 ns of the
 specification, and the margin is for its own skew between clock and data.
 
 Seen from the pins, a result leaves later than the clock by the SMPCLK
 insertion delay, the register's clock-to-output delay and the route to the
-pin. On the slowest path at ss_100C_1v60 (``res_data[5]``) the clock reaches
-the register 3.71 ns after the ``smpclk`` pin, its output switches at 4.52 ns
-and the pin at 5.60 ns. The port timing run on run 09's block measured, with
-5% OCV, when the outputs change at the pins:
+pin. On the slowest path at ss_100C_1v60 (``res_data[16]``) the clock
+reaches the register 3.45 ns after the ``smpclk`` pin, its output switches at
+4.37 ns and the pin at 6.43 ns. A hold delay cell on that route takes 1.09 ns
+of it. The port timing run on run 11's block measured, with 5% OCV, when the
+outputs change at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -295,22 +326,22 @@ and the pin at 5.60 ns. The port timing run on run 09's block measured, with
      - ``res_data``, ``res_valid``, after the ``smpclk`` rise (ns)
      - ``prdata``, ``pready``, ``pslverr``, after the ``pclk`` rise (ns)
    * - ss_100C_1v60
-     - 4.44 to 5.60
-     - 2.47 to 3.51
+     - 5.27 to 6.43
+     - 2.46 to 3.08
    * - tt_025C_1v80
-     - 2.37 to 2.96
-     - 1.31 to 1.86
+     - 2.80 to 3.38
+     - 1.31 to 1.62
    * - ff_n40C_1v95
-     - 1.56 to 1.93
-     - 0.86 to 1.24
+     - 1.84 to 2.24
+     - 0.87 to 1.07
 
 A beat launched at one ``smpclk`` rise is therefore stable at the pins from
-5.60 ns after that rise to 4.44 ns after the next one at the slow corner, and
-from 1.93 ns to 1.56 ns after the next one at the fast corner. The hub samples
+6.43 ns after that rise to 5.27 ns after the next one at the slow corner, and
+from 2.24 ns to 1.84 ns after the next one at the fast corner. The hub samples
 it inside that window with its own clock. ``res_ready`` must reach the pin no
 later than 5.0 ns after the mean SMPCLK arrival, which we derive from the
-sign-off of run 09 as 8.61 ns after the ``smpclk`` rise at the pin at the slow
-corner, 6.97 ns typical and 6.30 ns fast, and it must not change before that
+sign-off of run 11 as 8.28 ns after the ``smpclk`` rise at the pin at the slow
+corner, 6.79 ns typical and 6.20 ns fast, and it must not change before that
 mean arrival. It has the least setup slack of any input.
 
 Resets
@@ -328,9 +359,10 @@ At power-up:
    low. ``scanclk`` may be low or high, since no block clock depends on it
    outside shift.
 2. Assert ``smp_rst_n`` and ``presetn``. The four-state reset simulation of
-   run 09 (``make reset-x``) holds both low for 200 ns with the clocks
-   running, and finds ``pready``, ``pslverr``, ``res_valid`` and ``scan_out``
-   known from 1 ns after the assertion on.
+   run 11 (``make reset-x``) holds both low for 200 ns with the clocks
+   running and ``scanclk`` high, and finds ``pready``, ``pslverr``,
+   ``res_valid``, ``scan_out`` and the SMPCLK, DSPCLK and PCLK clocks known
+   from 1 ns after the assertion on.
 3. Release both.
 4. Read ``ID`` until it returns 0x4443_5201 without ``pslverr``. Until the
    DSPCLK reset has been released every access ends at once with ``pslverr``
@@ -413,9 +445,9 @@ writes from the routed block and ``make signoff`` compares with it.
      - power
      - source
    * - full rate, workload (SMPCLK 12.5 ns, PCLK 20 ns), tt_025C_1v80
-     - 100.35 mW, of which 27.51 mW in standard cells (clock 8.65, sequential
-       10.60, combinational 8.26) and 72.84 mW in the eight SRAMs (estimate)
-     - sign-off of run 09
+     - 99.08 mW, of which 26.22 mW in standard cells (clock 7.48, sequential
+       10.57, combinational 8.17) and 72.86 mW in the eight SRAMs (estimate)
+     - sign-off of run 11
    * - half rate
      - not measured
      - no workload at half rate has been run for power
@@ -423,8 +455,8 @@ writes from the routed block and ``make signoff`` compares with it.
      - not measured
      -
 
-At 1.8 V the full-rate figure gives 55.8 mA on each rail (derived from the
-sign-off of run 09). The SRAM share is the kit's typical-only Liberty power
+At 1.8 V the full-rate figure gives 55.0 mA on each rail (derived from the
+sign-off of run 11). The SRAM share is the kit's typical-only Liberty power
 plus the specification's 5 mW for each macro, so it and everything derived
 from it are estimates. The activity comes from a simulation without cell
 delays, which leaves glitch power out.
@@ -437,18 +469,18 @@ delays, which leaves glitch power out.
      - at
      - run
    * - ``VDD``
-     - 4.14 mV (0.230%)
+     - 4.06 mV (0.226%)
      - ``u_avg_im``
-     - sign-off of run 09, at 100.35 mW
+     - sign-off of run 11, at 99.08 mW
    * - ``VSS``
-     - 4.22 mV (0.235%)
+     - 4.16 mV (0.231%)
      - ``u_avg_re``
-     - sign-off of run 09, at 100.35 mW
+     - sign-off of run 11, at 99.08 mW
 
 The specification allows 3% of 1.8 V (54 mV) on each rail, and the drop in
-the block adds to the drop in the chip grid. The block takes the 0.235%
-(4.22 mV) that the sign-off of run 09 measured on ``VSS``, the worse rail,
-which leaves 2.765% (49.8 mV) on each rail for the chip grid from its supply
+the block adds to the drop in the chip grid. The block takes the 0.231%
+(4.16 mV) that the sign-off of run 11 measured on ``VSS``, the worse rail,
+which leaves 2.769% (49.8 mV) on each rail for the chip grid from its supply
 to the strap ends. The block's share rests on the SRAM estimate.
 
 Test
@@ -459,7 +491,7 @@ are split by clock domain and stitched by placement. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The place stage writes the chain list,
 ``build/place/scan_chains.txt``, one flop a line in shift order, and the final
 netlist keeps the same flops in the same order. The counts below are from
-that list for the block of run 09, and run 06 had the same.
+that list for the block of run 11, and run 09 had the same.
 
 .. list-table::
    :header-rows: 1
@@ -490,15 +522,15 @@ the whole test. A test runs as follows:
 - Shift with ``test_mode`` and ``scan_en`` high. The scan selects and the
   scan AND then pass ``scanclk``, at 25 MHz at most, to every flop, and both
   rate gates are closed, so ``smpclk`` may keep running. ``pclk`` is held
-  low. ``scan_in`` and ``scan_out`` have 10 ns input and
-  output budgets against the mean SCANCLK arrival at the port registers.
+  low. ``scan_in`` and ``scan_out`` have 10 ns input and output budgets
+  against the mean SCANCLK arrival at the port registers.
 - Capture with ``test_mode`` high and ``scan_en`` low. The tester applies one
   ``smpclk`` pulse in a cycle of the functional period (12.5 ns, 6.25 ns
   high), which captures chains 0 to 10 and 12 to 15, because ``test_mode``
   forces the full-rate clock gate open and DSPCLK follows SMPCLK. Chain 11
   captures on one ``pclk`` pulse in a 20 ns cycle.
 - Change ``scan_en`` only while every clock is low, because the scan selects
-  switch the clock source on it.
+  and the scan AND switch the clock source on it.
 
 Paths between PCLK and SMPCLK are bounded but have no hold check, so a
 pattern that pulses ``pclk`` and ``smpclk`` together must not rely on the
@@ -516,14 +548,14 @@ flops at the receiving end of those crossings.
      - ``test_mode`` 1, ``scan_en`` 1, both resets 1
      - SCANCLK 40 ns
      - the sign-off, mode ``shift``
-     - setup +14.272 ns (ss_100C_1v60), hold +0.116 ns (ff_n40C_1v95), sign-off
-       of run 09
+     - setup +14.449 ns (ss_100C_1v60), hold +0.051 ns (ff_n40C_1v95), sign-off
+       of run 11
    * - capture
      - ``test_mode`` 1, ``scan_en`` 0, both resets 1
      - SMPCLK 12.5 ns with DSPCLK equal to it, PCLK 20 ns
      - the flow, mode ``capture``
-     - setup +0.939 ns (ss_100C_1v60), hold +0.121 ns (ff_n40C_1v95), route
-       stage of run 09's block
+     - setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95), route
+       stage of run 11's block
 
 The sign-off times the modes ``full``, ``half`` and ``shift``. Its ``full``
 mode has the capture clocks but holds ``test_mode`` low, so the flow times
@@ -540,9 +572,10 @@ extracts with the kit's max rules at ss_100C_1v60 and min rules at
 ff_n40C_1v95, and the ECO stage found nothing to repair on them. The flow
 does not time the typical corner.
 
-The scan shift simulation of ``make signoff`` in run 09 loaded, captured and
-unloaded every chain of the final netlist with unit delays: 16 chains, 1,260
-shifted bits, 5,956 loaded flops and 207 captured values as expected.
+The scan shift simulation of ``make signoff`` in run 11 loaded, captured and
+unloaded every chain of the final netlist with unit delays, with ``smpclk``
+running through load and unload: 16 chains, 1,260 shifted bits, 5,956 loaded
+flops and 207 captured values as expected.
 
 Hand-off package
 ----------------
@@ -586,8 +619,8 @@ the tree and whether that tree had changes.
      - the sign-off run of the slack, power and IR checks on the final
        layout, from which ``timing/`` and ``ir/`` are taken
    * - ``clock/``
-     - the clock report of each corner with its verdicts, the slow-corner
-       insertion miss among them, and the crossing lists
+     - the clock report of each corner with its verdicts, all of them passes
+       in run 11, and the crossing lists
    * - ``scan/``
      - ``chains.tsv`` (ports, shift and capture clock, root and length of
        each chain) and ``flops.tsv`` (every flop in shift order), traced in
@@ -619,17 +652,21 @@ The chip's timing must take these properties of the models into account:
 timing is taken once from the flat block in every mode and once through the
 model, and a difference over 0.05 ns fails. That margin is the hold
 uncertainty of the constraints, which the chip applies to the same ports. In
-run 09 the worst difference was 24 ps, in ``half`` mode at ss_100C_1v60, and
+run 11 the worst difference was 26 ps, in ``half`` mode at ss_100C_1v60, and
 every mode and corner passed with no missing arc.
 
 Known limitations and estimates
 -------------------------------
 
-- Clock insertion at ss_100C_1v60 is 3.711 ns on SMPCLK and 3.700 ns on
-  DSPCLK, over the 3.5 ns limit (``make clock-report`` on run 09's block).
-  The miss is listed in ``signoff/pending``, and the attempts of run 08 did
-  not remove it. Every other corner and every skew limit is met, and the
-  port figures in these notes include the insertion.
+- Clock insertion at ss_100C_1v60 is 3.349 ns on DSPCLK and 3.314 ns on
+  SMPCLK, 0.15 ns inside the 3.5 ns limit. The tree moved by 0.1 to 0.15 ns
+  between two netlists that differ in two gates
+  (``runs/r10_clock_insertion.rst``), so any change to the block needs a new
+  clock report.
+- The least hold slack of the block starts at ``scan_in[0]`` in shift, and
+  the least of the rate modes at ``res_ready``, both at the fast corner (see
+  the tables above). Both rest on the chip keeping those inputs stable until
+  the mean clock arrival at the port registers.
 - The SRAMs have typical-only timing views (1.8 V, 25 C), used at every
   corner with a 10% derate. Every path through an SRAM, and the block's
   Liberty models, are estimates.
@@ -649,6 +686,8 @@ Known limitations and estimates
   ss_100C_1v60 and ff_n40C_1v95. The sign-off times the modes ``full``,
   ``half`` and ``shift``, so capture has no sign-off figure and no figure at
   the typical corner.
-- The result and APB output windows come from the port timing run, which is
-  not a make target. The slacks and clock arrivals come from the sign-off.
+- The result and APB output windows come from the port timing run of the
+  hand-off's Liberty check, and the breakdown of the slowest result path from
+  a read-only timing run that is not a make target. The slacks and clock
+  arrivals come from the sign-off.
 - The GDS holds standard-cell fill but no metal density fill.
