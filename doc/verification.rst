@@ -348,6 +348,12 @@ the same points.
 That is 693 of 18,437 points unproved. We could not find which two points
 the check counts as registers beyond the 5,956 flops of the netlist.
 
+The sign-off of run 11 (release 1.1, a new synthesis after the change of the
+DSPCLK root) left 713 points of the same families: the same butterfly,
+product, ``weighted``, ``delay_ramp`` and ``u_fit`` registers, 53 single
+CORDIC bits instead of 32, three bank parities, and one chip select
+(``u_bank_m1.u_macro/csb0``) instead of two. The table below is run 09's.
+
 Points left to random runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -73,6 +73,25 @@ standard-cell area without macros.
      - router 0; KLayout 0
      - 524,270
 
-The placed block is pictured in ``placed.png``, the routed block of run 09
-in ``routed.png`` and its clock tree in ``clock.png``. ``r03_mutants`` and
+   * - ``r10_clock_insertion``
+     - clock tree to routed, on several placements and two RTL versions
+     - +0.312 to +1.031 flow (full); insertion 3.149 to 3.981 ns routed against 3.711 / 3.700 ns
+     - 0 / 0
+     - +0.073 to +0.098 flow
+     - 0 to 16 at global route
+     - router 0 where routed
+     - 502,476 to 520,540 where signed off
+   * - ``r11_release``
+     - GDS, whole sign-off, recorded, hand-off
+     - +0.856 / +1.962 sign-off
+     - 0 / 0
+     - +0.051 sign-off
+     - 7 at global route (target 10)
+     - router 0; KLayout 0
+     - 502,476
+
+The placed block of run 11 is pictured in ``placed.png`` and, coloured by
+unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
+by unit. The routed block of run 11 is in ``routed.png`` and its clock tree
+in ``clock.png``. ``r03_mutants`` and
 ``r07_mutants`` record the function sign-off's mutant runs.

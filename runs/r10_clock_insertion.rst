@@ -15,8 +15,8 @@ derates. "Estimate" means the tree stage with placement parasitics.
 Correction unit held together
 -----------------------------
 
-``runs/placed_units.png`` (``make image``, ``scripts/unit_image.tcl``) shows
-the release 1.0 placement by unit. The correction unit lay in three pieces:
+``runs/units_r09.png`` (``make image``, ``scripts/unit_image.tcl``) shows
+the release 1.0 placement by unit, and ``runs/units.png`` that of run 11. The correction unit lay in three pieces:
 its rotation stage in the west band, its vector stage in the strip below the
 history bank, and the regression sums beside the fit. For global placement
 alone its cells are now held in a region beside the average banks, between
