@@ -132,11 +132,11 @@ The slow-corner insertion limit was the last target missed at release 1.0.
 Moving the rate gates from the SMPCLK select's output to the ``smpclk`` pin,
 with SCANCLK reaching DSPCLK through a gate of its own, takes the scan select
 off DSPCLK's path. That change to the clocking was reviewed before it went
-into the RTL, by a reviewer who had no part in it and read only the
-specification, the plan and the proposal. The reviewer worked the cases
-below by hand, in a zero-delay simulation of the clock generation built from
-the kit's cell models, and with static timing of that netlist at the slow and
-fast corners. The proposal was then changed as the table says.
+into the RTL, independently of its design and from the specification, the
+plan and the proposal alone. The cases below were worked by hand, in a
+zero-delay simulation of the clock generation built from the kit's cell
+models, and with static timing of that netlist at the slow and fast
+corners. The proposal was then changed as the table says.
 
 .. list-table::
    :header-rows: 1
