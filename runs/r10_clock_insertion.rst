@@ -99,7 +99,27 @@ phase errors 0, word errors 0).
 On the layout the select had been left 300 um from its pin, which cost
 0.22 ns of wire once the pin drove three cells, so the tree stage now puts
 the select at the pin and the root cells beside it. DSPCLK then leaves the
-OR 0.61 ns after the pin.
+OR 0.61 ns after the pin. ``make clock-breakdown`` on the routed block of
+run 11, against run 08's breakdown of release 1.0 (0.862 ns at the OR):
+
+.. code-block:: text
+
+   DSPCLK latest sink u_seq.seq_count[14]$_DFFE_PP0P_/CLK at 3.349 ns
+   smpclk                        port       3  met1 4, met2 3, met3 33, met4 1   0.068          0.068
+   u_clkgen.u_gate_full.u_cell   sdlclkp_4  1  met1 1, met2 4, met3 21           0.000  0.307   0.376
+   u_clkgen.u_dsp_mux.u_cell     or3_4      1  met1 3, met2 2                    0.000  0.232   0.608
+   ... 9 tree stages                                                                            3.349
+
+   clock gate                      clock   sinks  at CLK  latest  behind
+   u_capture.lane[1].u_gate.u_cell SMPCLK    239   2.111   3.314   1.203
+   u_correct.u_clock_gate.u_cell   DSPCLK   1491   1.902   3.303   1.401
+   u_fft.u_engine_m.u_gate.u_cell  DSPCLK    611   2.198   3.279   1.081
+   u_fft.u_engine_r.u_gate.u_cell  DSPCLK    611   2.201   3.306   1.105
+   u_fit.u_gate.u_cell             DSPCLK    779   2.142   3.316   1.174
+
+The builder now delays SMPCLK instead, with four buffers between the pin
+and the select (the select's output at 1.51 ns), so that the two trees meet
+at the crossing registers.
 
 Designed trunks to the gates
 ----------------------------
