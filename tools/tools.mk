@@ -37,6 +37,28 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
+# SYNTHESIS OF THE ECO COPY
+# The patched RTL of build/eco1/src, synthesized by the same script. Its
+# digest covers the patches, so it is rebuilt when their content changes.
+ECO_SYNTH_DIR     := build/eco1/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/dcr.v
+ECO_SYNTH_SOURCES := $(addprefix build/eco1/src/,$(RTL_SOURCES))
+ECO_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) $(sort $(wildcard eco/*.patch)); } 2>&1 | sha256sum | cut -c1-64)
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_SYNTH_DIGEST) | cmp -s - $@ || echo $(ECO_SYNTH_DIGEST) > $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 | build/eco1/src/design.json
+	rm -rf $(ECO_SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+
 # SRAM VIEWS FOR LAYOUT
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
 # meets and which stops the repair at the slow corner. The layout reads these
@@ -98,20 +120,31 @@ FORCE:
 SIM_MODELS := tb/models/kit_cells.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
   tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 RTL_LIST   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-OWN_DIR    := build/own
+OWN_DIR    ?= build/own
+RATE_SWITCH_TB ?= tests/rate_switch/rate_switch_tb.sv
+RESET_X_TB ?= tests/reset_x/reset_x_tb.sv
 
 .PHONY: rate-switch reset-x
-rate-switch: tests/rate_switch/rate_switch_tb.sv
+rate-switch: $(RATE_SWITCH_TB)
 	@mkdir -p $(OWN_DIR)
 	$(SIM) sim $(RTL_LIST) $(SIM_MODELS) $< --top rate_switch_tb --seed 1 > $(OWN_DIR)/rate_switch.log 2>&1 \
 	  || { grep -v warning $(OWN_DIR)/rate_switch.log | tail -20; exit 1; }
 	@grep -v warning $(OWN_DIR)/rate_switch.log | tail -3
 
-reset-x: tests/reset_x/reset_x_tb.sv
+reset-x: $(RESET_X_TB)
 	@mkdir -p $(OWN_DIR)
 	$(SIM) sim $(RTL_LIST) $(SIM_MODELS) $< --top reset_x_tb --seed 1 > $(OWN_DIR)/reset_x.log 2>&1 \
 	  || { grep -v warning $(OWN_DIR)/reset_x.log | tail -20; exit 1; }
 	@grep -v warning $(OWN_DIR)/reset_x.log | tail -2
+
+# COUNTER SIMULATION
+# $(call counters_sim,RTL,BENCH,FOLDER) runs the unit bench of the register
+# file's counters on the given RTL, which must end with the PASS line.
+define counters_sim
+	$(SIM) sim $(1) $(2) --top counters_tb --seed 1 > $(3)/counters.log 2>&1 \
+	  || { grep -v warning $(3)/counters.log | tail -20; exit 1; }
+	@grep '^COUNTERS PASS' $(3)/counters.log
+endef
 
 # SCAN SHIFT SIMULATION
 # $(call scan_shift_sim,NETLIST,CHAIN_LIST,FOLDER) writes the bench data for a
