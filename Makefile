@@ -403,3 +403,4 @@ help:
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk
 include handoff.mk
+include eco1.mk
