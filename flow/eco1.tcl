@@ -230,31 +230,31 @@ destroy_touched_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "eco: at global route"
-set missed [report_corner_timing $eco_stage]
+report_corner_timing $eco_stage
 file rename -force $eco_dir/timing.rpt $eco_dir/timing_grt.rpt
 foreach mode $modes {
   file rename -force $eco_dir/paths_$mode.rpt $eco_dir/paths_grt_$mode.rpt
 }
 
-# REPAIR
-# Start cells are not touched, so buffers and sizes go on the new logic
-# alone.
-if {$missed} {
+# REPAIR AT GLOBAL ROUTE
+# The new counts are carry chains between registers up to 1.2 mm apart, and
+# only on the global routes does the repair rebuild their logic. It takes
+# setup alone and new cells alone: start cells are not touched, and every
+# path of the released block meets its target on these estimates.
+proc repair_new_cells {script} {
   each_start_cell {
     $inst setDoNotTouch 1
   }
+  set block [ord::get_db_block]
   set before [llength [$block getInsts]]
   global_route -start_incremental
-  set_opt_config -area_per_period $eco_area_per_period -keep_cones 0
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  uplevel 1 $script
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "LOCKED" && ![$inst isDoNotTouch]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          dict set touched_nets [[$iterm getNet] getName] 1
+          dict set ::touched_nets [[$iterm getNet] getName] 1
         }
       }
     }
@@ -264,20 +264,52 @@ if {$missed} {
   each_start_cell {
     $inst setDoNotTouch 0
   }
-  estimate_parasitics -global_routing
-  puts "eco: after repair at global route, [expr {[llength [$block getInsts]] - $before}] cells more"
-  report_corner_timing $eco_stage
-  file rename -force $eco_dir/timing.rpt $eco_dir/timing_repair.rpt
+  return [expr {[llength [$block getInsts]] - $before}]
 }
 
+set_opt_config -area_per_period $eco_area_per_period -keep_cones 0
+set added [repair_new_cells {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}]
+estimate_parasitics -global_routing
+puts "eco: after setup repair at global route, $added cells more"
+report_corner_timing $eco_stage
+file rename -force $eco_dir/timing.rpt $eco_dir/timing_grt_repair.rpt
+
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $eco_dir/drc.rpt -verbose 1
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $eco_dir/drc.rpt -verbose 1
+proc route_and_mend_antennas {} {
+  detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+    -output_drc $::eco_dir/drc.rpt -verbose 1
+  for {set round 1} {$round <= $::antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    detailed_placement
+    detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+      -output_drc $::eco_dir/drc.rpt -verbose 1
+  }
+}
+
+route_and_mend_antennas
+
+# REPAIR ON EXTRACTED PARASITICS
+# Slew, capacitance, setup and hold are judged on extracted parasitics, on
+# which every path and net of the released block meets its target, so only
+# new logic is repaired. A hold margin just under zero keeps the repair off
+# ends that meet hold narrowly.
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  read_extracted_corners $eco_dir
+  puts "eco: extracted, before repair round $round"
+  set missed [report_corner_timing $eco_stage]
+  file rename -force $eco_dir/timing.rpt $eco_dir/timing_round$round.rpt
+  if {!$missed} {
+    break
+  }
+  set added [repair_new_cells {
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }]
+  puts "eco: repair round $round, $added cells more"
+  route_and_mend_antennas
 }
 
 # OPENROAD ANTENNA CHECK

@@ -16,4 +16,5 @@ set eco_displacement_limit 60          ;# um, reported and judged
 # fixes, so the repair may rebuild their logic and spend area on it.
 set eco_area_per_period 20             ;# percent of area that 1 % of period is worth
 set eco_setup_margin 0.05              ;# ns
-set eco_hold_margin 0.05               ;# ns
+set eco_hold_margin -0.001             ;# ns, on extracted parasitics
+set eco_repair_rounds 3
