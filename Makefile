@@ -402,5 +402,5 @@ help:
 	@echo "handoff                         delivery for the chip under $(BUILD)/handoff; handoff-check-faults checks its checks"
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk
-include handoff.mk
 include eco1.mk
+include handoff.mk

@@ -10,7 +10,7 @@ ECO_COPIED := design.json $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v tests/
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_LOG := $(ECO)/eco1.log
 
-.PHONY: eco1-src eco1-diff eco1 eco1-gds eco1-clock-report eco1-check-floorplan eco1-scan eco1-rate-switch \
+.PHONY: ci-eco1 eco1-image eco1-views eco1-src eco1-diff eco1 eco1-gds eco1-clock-report eco1-check-floorplan eco1-scan eco1-rate-switch \
   eco1-reset-x eco1-counters eco1-signoff eco1-signoff-run eco1-build eco1-frozen-list
 
 $(ECO_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(ECO_PATCHES)
@@ -92,6 +92,41 @@ $(ECO_GDS): $(ECO)/dcr.odb flow/gds.py
 
 eco1-gds: $(ECO_GDS)
 
+# VIEWS OF THE ECO BLOCK
+# As for the released block, each corner's in a session of its own.
+ECO_VIEWS := $(ECO)/views
+ECO_VIEW_ENV = $(STAGE_ENV) VIEW_FINAL=$(ECO)/final VIEW_DIR=$(ECO_VIEWS)
+
+$(ECO_VIEWS)/dcr.lef: $(ECO)/dcr.odb flow/views.tcl $(TREE_COMMON) flow/settings_route.tcl $(SDC_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	$(ECO_VIEW_ENV) VIEW_PART=abstract $(PNR) flow/views.tcl < /dev/null > $(ECO_VIEWS)/abstract.log 2>&1 \
+	  && test -f $@.done || { tail -n 20 $(ECO_VIEWS)/abstract.log; exit 1; }
+	@rm -f $@.done
+
+$(ECO_VIEWS)/dcr_%.lib: $(ECO)/dcr.odb flow/views.tcl $(TREE_COMMON) flow/settings_route.tcl $(SDC_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	$(ECO_VIEW_ENV) VIEW_PART=$* $(PNR) flow/views.tcl < /dev/null > $(ECO_VIEWS)/$*.log 2>&1 \
+	  && test -f $@.done || { tail -n 20 $(ECO_VIEWS)/$*.log; exit 1; }
+	@rm -f $@.done
+
+$(ECO_VIEWS)/dcr.gds: $(ECO_GDS)
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+eco1-views: $(ECO_VIEWS)/dcr.lef $(VIEW_CORNERS:%=$(ECO_VIEWS)/dcr_%.lib) $(ECO_VIEWS)/dcr.gds
+	@ls $(ECO_VIEWS)
+
+# PICTURE
+# The added cells and the registers with new logic on the routed block.
+$(ECO)/final/eco.png: $(ECO)/dcr.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(ECO)/final/dcr.def IMAGE_PNG=$@ ECO_RECORD=$(ECO)/eco1.rpt ECO_PLAN=$(ECO)/plan.txt \
+	  PDK_ROOT=$(PDK_ROOT) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/eco_image.tcl > $(ECO)/final/eco_image.log 2>&1 \
+	  || { tail -n 20 $(ECO)/final/eco_image.log; exit 1; }
+	@grep '^eco_image' $(ECO)/final/eco_image.log
+
+eco1-image: $(ECO)/final/eco.png
+
 # OWN SCRIPTS ON THE ECO BLOCK
 eco1-clock-report: $(ECO)/dcr.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO)/final/dcr.def CLOCK_DIR=$(ECO)/clock
@@ -129,7 +164,24 @@ ECO_SIGNOFF_STEPS := eco1-build eco1-frozen-list eco1-signoff-run eco1-scan eco1
 eco1-build:
 	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory eco1-synth
-	$(MAKE) --no-print-directory eco1 eco1-gds
+	$(MAKE) --no-print-directory -k eco1 eco1-gds eco1-views
 
 eco1-signoff-run:
 	signoff run signoff/dcr_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR)
+
+# make signoff runs the ECO level after the released one, from the build
+# that the released steps leave.
+SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
+
+# CONTINUOUS INTEGRATION
+# The function checks of the ECO level and the counter simulation run on the
+# patched copy, which needs no layout.
+ci-eco1:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-src || exit 1; \
+	signoff run signoff/dcr_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out $(CI_DIR)/eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-counters || status=1; \
+	exit $$status
+
+CI_STEPS += ci-eco1

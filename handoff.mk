@@ -1,7 +1,32 @@
 # HAND-OFF
-# The delivery for the chip is assembled under build/handoff from the routed
-# block, and none of it is committed. Each step empties its own folder first.
-HANDOFF := $(BUILD)/handoff
+# The delivery for the chip is assembled under build/handoff-RELEASE from the
+# routed block, and none of it is committed. Each step empties its own folder
+# first.
+
+# RELEASE
+# The package is release 1.2's, the block after its first ECO, unless
+# RELEASE=1.1 asks for the block as it was released before that.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+HANDOFF_LEVEL := dcr_eco1
+HANDOFF_FINAL := $(ECO)/final
+HANDOFF_DB := $(ECO)/dcr.odb
+HANDOFF_VIEW_DIR := $(ECO)/views
+HANDOFF_GDS := $(ECO_GDS)
+HANDOFF_GDS_STEP := make eco1-gds
+HANDOFF_VIEWS_STEP := make eco1-views
+else ifeq ($(RELEASE),1.1)
+HANDOFF_LEVEL := dcr
+HANDOFF_FINAL := $(BUILD)/final
+HANDOFF_DB := $(BUILD)/eco/dcr.odb
+HANDOFF_VIEW_DIR := $(VIEWS)
+HANDOFF_GDS := $(GDS)
+HANDOFF_GDS_STEP := make gds
+HANDOFF_VIEWS_STEP := make views
+else
+$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+endif
+HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := full half shift
 HANDOFF_SDC_MODES := $(HANDOFF_MODES) capture
 HANDOFF_CHECKS := slack,power,ir
@@ -13,21 +38,21 @@ HANDOFF_SIGNOFF := $(HANDOFF)/signoff
 # Every view but the GDS comes from flow/views.tcl: the netlists with the
 # abstract, SPEF and both models in each corner's session, and the SDC in the
 # slow corner's.
-VIEW_NETLISTS := $(VIEWS)/dcr.v $(VIEWS)/dcr.pwr.v
-VIEW_SDC := $(HANDOFF_SDC_MODES:%=$(VIEWS)/dcr_%.sdc)
+VIEW_NETLISTS := $(HANDOFF_VIEW_DIR)/dcr.v $(HANDOFF_VIEW_DIR)/dcr.pwr.v
+VIEW_SDC := $(HANDOFF_SDC_MODES:%=$(HANDOFF_VIEW_DIR)/dcr_%.sdc)
 
-$(VIEW_NETLISTS): $(VIEWS)/dcr.lef ;
-$(VIEWS)/dcr_shift_%.lib $(VIEWS)/dcr.%.spef: $(VIEWS)/dcr_%.lib ;
-$(VIEW_SDC): $(VIEWS)/dcr_ss_100C_1v60.lib ;
+$(VIEW_NETLISTS): $(HANDOFF_VIEW_DIR)/dcr.lef ;
+$(HANDOFF_VIEW_DIR)/dcr_shift_%.lib $(HANDOFF_VIEW_DIR)/dcr.%.spef: $(HANDOFF_VIEW_DIR)/dcr_%.lib ;
+$(VIEW_SDC): $(HANDOFF_VIEW_DIR)/dcr_ss_100C_1v60.lib ;
 
-HANDOFF_VIEWS := $(VIEWS)/dcr.gds $(VIEWS)/dcr.lef $(VIEW_NETLISTS) $(VIEW_SDC) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dcr_$(corner).lib $(VIEWS)/dcr_shift_$(corner).lib $(VIEWS)/dcr.$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_VIEW_DIR)/dcr.gds $(HANDOFF_VIEW_DIR)/dcr.lef $(VIEW_NETLISTS) $(VIEW_SDC) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEW_DIR)/dcr_$(corner).lib $(HANDOFF_VIEW_DIR)/dcr_shift_$(corner).lib $(HANDOFF_VIEW_DIR)/dcr.$(corner).spef)
 
 handoff-views: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(VIEWS)/dcr.gds $(HANDOFF)/gds/
-	cp $(VIEWS)/dcr.lef $(HANDOFF)/lef/
+	cp $(HANDOFF_VIEW_DIR)/dcr.gds $(HANDOFF)/gds/
+	cp $(HANDOFF_VIEW_DIR)/dcr.lef $(HANDOFF)/lef/
 	cp $(VIEW_NETLISTS) $(HANDOFF)/netlist/
 	cp $(VIEW_SDC) $(HANDOFF)/sdc/
 	cp $(filter %.lib,$(HANDOFF_VIEWS)) $(HANDOFF)/lib/
@@ -36,10 +61,10 @@ handoff-views: $(HANDOFF_VIEWS)
 # SIGN-OFF REPORTS
 # The timing and IR reports are those of the sign-off command, run on the
 # final layout for these checks alone. Its folder is kept whole.
-$(HANDOFF_SIGNOFF)/report.json: $(GDS) $(BUILD)/eco/dcr.odb $(wildcard signoff/*.toml) $(SDC_INPUTS) design.json
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_GDS) $(HANDOFF_DB) $(wildcard signoff/*.toml) $(SDC_INPUTS) design.json
 	@mkdir -p $(HANDOFF)
 	@echo "signoff: $(HANDOFF_CHECKS), log in $(HANDOFF)/signoff.log"
-	@signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) -j $(THREADS) --out $(HANDOFF_SIGNOFF) \
+	@signoff run signoff/$(HANDOFF_LEVEL).toml --only $(HANDOFF_CHECKS) -j $(THREADS) --out $(HANDOFF_SIGNOFF) \
 	  > $(HANDOFF)/signoff.log 2>&1 || { tail -n 20 $(HANDOFF)/signoff.log; exit 1; }
 	@tail -n 1 $(HANDOFF)/signoff.log
 	@test -f $@
@@ -52,9 +77,9 @@ handoff-reports: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_signoff.py
 # The report is delivered with its verdicts, the slow corner's insertion miss
 # among them, so only a corner whose report did not run to its count stops
 # the hand-off. Its SPEF copies are left out.
-handoff-clock: $(BUILD)/eco/dcr.odb scripts/clock_report.tcl
+handoff-clock: $(HANDOFF_DB) scripts/clock_report.tcl
 	@rm -rf $(HANDOFF)/clock
-	@$(MAKE) --no-print-directory clock-report CLOCK_DIR=$(HANDOFF)/clock || true
+	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(HANDOFF_FINAL)/dcr.def CLOCK_DIR=$(HANDOFF)/clock || true
 	@rm -f $(HANDOFF)/clock/*.spef
 	@for corner in $(VIEW_CORNERS); do \
 	  count=$$(grep -h '^[0-9]* failed$$' $(HANDOFF)/clock/$$corner.log) \
@@ -65,10 +90,10 @@ handoff-clock: $(BUILD)/eco/dcr.odb scripts/clock_report.tcl
 # SCAN CHAINS
 # Traced in the delivered netlist and held to the chain list of the place
 # stage.
-handoff-scan: $(VIEWS)/dcr.v $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
+handoff-scan: $(HANDOFF_VIEW_DIR)/dcr.v $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
 	@rm -rf $(HANDOFF)/scan
 	@mkdir -p $(HANDOFF)/scan
-	@$(STAGE_ENV) CHAIN_NETLIST=$(VIEWS)/dcr.v CHAIN_LIST=$(BUILD)/place/scan_chains.txt CHAIN_OUT=$(HANDOFF)/scan \
+	@$(STAGE_ENV) CHAIN_NETLIST=$(HANDOFF_VIEW_DIR)/dcr.v CHAIN_LIST=$(BUILD)/place/scan_chains.txt CHAIN_OUT=$(HANDOFF)/scan \
 	  $(PNR) scripts/scan_chains.tcl < /dev/null > $(HANDOFF)/scan/scan_chains.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|[0-9]+ failed)' $(HANDOFF)/scan/scan_chains.log || tail -n 20 $(HANDOFF)/scan/scan_chains.log
 	@grep -q '^0 failed$$' $(HANDOFF)/scan/scan_chains.log
@@ -78,9 +103,9 @@ handoff-scan: $(VIEWS)/dcr.v $(BUILD)/place/scan_chains.txt scripts/scan_chains.
 # and once through each model. The full mode's model stands for both rate
 # modes, and the shift model for shift.
 LIBERTY_DIR := $(HANDOFF)/liberty_check
-LIBERTY_ENV = $(STAGE_ENV) LIBERTY_OUT=$(LIBERTY_DIR) LIBERTY_LEF=$(VIEWS)/dcr.lef
+LIBERTY_ENV = $(STAGE_ENV) LIBERTY_OUT=$(LIBERTY_DIR) LIBERTY_LEF=$(HANDOFF_VIEW_DIR)/dcr.lef LIBERTY_FINAL=$(HANDOFF_FINAL)
 
-$(LIBERTY_DIR)/flat_%.tsv: $(VIEWS)/dcr.%.spef $(BUILD)/eco/dcr.odb scripts/liberty_check.tcl $(SDC_INPUTS)
+$(LIBERTY_DIR)/flat_%.tsv: $(HANDOFF_VIEW_DIR)/dcr.%.spef $(HANDOFF_DB) scripts/liberty_check.tcl $(SDC_INPUTS)
 	@mkdir -p $(@D)
 	@$(LIBERTY_ENV) LIBERTY_CORNER=$* LIBERTY_SIDE=flat LIBERTY_SPEF=$< \
 	  $(PNR) scripts/liberty_check.tcl < /dev/null > $(@D)/flat_$*.log 2>&1 \
@@ -90,11 +115,11 @@ $(LIBERTY_DIR)/flat_%.tsv: $(VIEWS)/dcr.%.spef $(BUILD)/eco/dcr.odb scripts/libe
 liberty_compare = $(LIBERTY_ENV) LIBERTY_CORNER=$(1) LIBERTY_SIDE=liberty LIBERTY_LIB=$(2) LIBERTY_MODES="$(3)" \
   LIBERTY_FLAT=$(LIBERTY_DIR)/flat_$(1).tsv $(PNR) scripts/liberty_check.tcl < /dev/null > $(4) 2>&1
 
-handoff-liberty: $(VIEW_CORNERS:%=$(LIBERTY_DIR)/flat_%.tsv) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dcr_$(corner).lib $(VIEWS)/dcr_shift_$(corner).lib)
+handoff-liberty: $(VIEW_CORNERS:%=$(LIBERTY_DIR)/flat_%.tsv) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEW_DIR)/dcr_$(corner).lib $(HANDOFF_VIEW_DIR)/dcr_shift_$(corner).lib)
 	@rm -f $(LIBERTY_DIR)/compare_* $(LIBERTY_DIR)/liberty_*.log $(LIBERTY_DIR)/*_chip.v
 	@status=0; for corner in $(VIEW_CORNERS); do \
-	  $(call liberty_compare,$$corner,$(VIEWS)/dcr_$$corner.lib,full half,$(LIBERTY_DIR)/liberty_$$corner.log) || status=1; \
-	  $(call liberty_compare,$$corner,$(VIEWS)/dcr_shift_$$corner.lib,shift,$(LIBERTY_DIR)/liberty_shift_$$corner.log) || status=1; \
+	  $(call liberty_compare,$$corner,$(HANDOFF_VIEW_DIR)/dcr_$$corner.lib,full half,$(LIBERTY_DIR)/liberty_$$corner.log) || status=1; \
+	  $(call liberty_compare,$$corner,$(HANDOFF_VIEW_DIR)/dcr_shift_$$corner.lib,shift,$(LIBERTY_DIR)/liberty_shift_$$corner.log) || status=1; \
 	  for log in $(LIBERTY_DIR)/liberty_$$corner.log $(LIBERTY_DIR)/liberty_shift_$$corner.log; do \
 	    grep -q '^0 failed$$' $$log || status=1; \
 	    grep -E '^(PASS|FAIL)' $$log || tail -n 20 $$log; \
@@ -131,12 +156,12 @@ CHAIN_FAULT_SWAP := $$1 == 3 && $$2 == 5 { five = $$0; next } \
   $$1 == 3 && $$2 == 6 { $$2 = 5; print; sub(/\t5\t/, "\t6\t", five); print five; next } \
   { print }
 
-handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(VIEWS)/dcr_$(LIBERTY_FAULT_CORNER).lib $(VIEWS)/dcr.v \
+handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(HANDOFF_VIEW_DIR)/dcr_$(LIBERTY_FAULT_CORNER).lib $(HANDOFF_VIEW_DIR)/dcr.v \
   $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
 	@rm -rf $(HANDOFF_FAULTS)
 	@mkdir -p $(HANDOFF_FAULTS)
 	@status=0; \
-	lib=$(VIEWS)/dcr_$(LIBERTY_FAULT_CORNER).lib; \
+	lib=$(HANDOFF_VIEW_DIR)/dcr_$(LIBERTY_FAULT_CORNER).lib; \
 	awk -v pin='$(LIBERTY_FAULT_PIN)' '$(LIBERTY_FAULT_SHIFT)' $$lib > $(HANDOFF_FAULTS)/arc_shifted.lib; \
 	awk -v pin='$(LIBERTY_FAULT_PIN)' '$(LIBERTY_FAULT_DROP)' $$lib > $(HANDOFF_FAULTS)/arc_dropped.lib; \
 	for fault in arc_shifted:over arc_dropped:missing; do \
@@ -158,7 +183,7 @@ handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(VIEWS)/d
 	awk -F'\t' -v OFS='\t' '$(CHAIN_FAULT_SWAP)' $(BUILD)/place/scan_chains.txt > $$chains; \
 	if cmp -s $(BUILD)/place/scan_chains.txt $$chains; then \
 	  echo "FAIL swapped_chains: the edit changed nothing"; status=1; \
-	elif $(STAGE_ENV) CHAIN_NETLIST=$(VIEWS)/dcr.v CHAIN_LIST=$$chains CHAIN_OUT=$(HANDOFF_FAULTS)/scan \
+	elif $(STAGE_ENV) CHAIN_NETLIST=$(HANDOFF_VIEW_DIR)/dcr.v CHAIN_LIST=$$chains CHAIN_OUT=$(HANDOFF_FAULTS)/scan \
 	  $(PNR) scripts/scan_chains.tcl < /dev/null > $$log 2>&1; then \
 	  echo "FAIL swapped_chains: the scan check passed with two flops of chain 3 swapped"; status=1; \
 	elif ! grep -q '^FAIL chain 3 differs from the list at position 5' $$log; then \
@@ -171,17 +196,17 @@ handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(VIEWS)/d
 # Every file of the delivery with its size, checksum and the step that made
 # it, under the commit of the tree and whether that tree had changes.
 HANDOFF_MADE_BY := \
-  'gds=make gds (flow/gds.py), copied from build/views by make handoff-views' \
-  'lef=make views, VIEW_PART=abstract (flow/views.tcl)' \
-  'netlist=make views, VIEW_PART=abstract (flow/views.tcl)' \
-  'lib=make views, VIEW_PART=<corner> (flow/views.tcl)' \
-  'spef=make views, VIEW_PART=<corner> (flow/views.tcl)' \
-  'sdc=make views, VIEW_PART=ss_100C_1v60 (flow/views.tcl)' \
-  'signoff.log=signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) (make handoff)' \
-  'signoff=signoff run signoff/dcr.toml --only $(HANDOFF_CHECKS) (make handoff)' \
+  'gds=$(HANDOFF_GDS_STEP) (flow/gds.py), copied from $(HANDOFF_VIEW_DIR) by make handoff-views' \
+  'lef=$(HANDOFF_VIEWS_STEP), VIEW_PART=abstract (flow/views.tcl)' \
+  'netlist=$(HANDOFF_VIEWS_STEP), VIEW_PART=abstract (flow/views.tcl)' \
+  'lib=$(HANDOFF_VIEWS_STEP), VIEW_PART=<corner> (flow/views.tcl)' \
+  'spef=$(HANDOFF_VIEWS_STEP), VIEW_PART=<corner> (flow/views.tcl)' \
+  'sdc=$(HANDOFF_VIEWS_STEP), VIEW_PART=ss_100C_1v60 (flow/views.tcl)' \
+  'signoff.log=signoff run signoff/$(HANDOFF_LEVEL).toml --only $(HANDOFF_CHECKS) (make handoff)' \
+  'signoff=signoff run signoff/$(HANDOFF_LEVEL).toml --only $(HANDOFF_CHECKS) (make handoff)' \
   'timing=make handoff-reports (scripts/handoff_signoff.py) from the sign-off run' \
   'ir=make handoff-reports (scripts/handoff_signoff.py) from the sign-off run' \
-  'clock=make clock-report CLOCK_DIR=$(HANDOFF)/clock (scripts/clock_report.tcl)' \
+  'clock=make clock-report CLOCK_DEF=$(HANDOFF_FINAL)/dcr.def CLOCK_DIR=$(HANDOFF)/clock (scripts/clock_report.tcl)' \
   'scan=make handoff-scan (scripts/scan_chains.tcl)' \
   'liberty_check=make handoff-liberty (scripts/liberty_check.tcl)'
 

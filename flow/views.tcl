@@ -3,9 +3,15 @@ source $flow_dir/settings_cts.tcl
 source $flow_dir/settings_route.tcl
 set_thread_count $threads
 set part $::env(VIEW_PART)
+# The released block by default, or the final database of another level.
+set final_dir $build_dir/final
 set views $build_dir/views
+if {[info exists ::env(VIEW_FINAL)]} {
+  set final_dir $::env(VIEW_FINAL)
+  set views $::env(VIEW_DIR)
+}
 file mkdir $views
-read_db $build_dir/final/$design.odb
+read_db $final_dir/$design.odb
 
 # ABSTRACT AND NETLISTS
 if {$part eq "abstract"} {

@@ -130,7 +130,7 @@ if {![file exists $cell_lib]} {
 # The block in every mode, with this corner's extracted parasitics and the
 # constraints without their port delays, which the probes replace.
 if {$side eq "flat"} {
-  read_db $build_dir/final/$design.odb
+  read_db $::env(LIBERTY_FINAL)/$design.odb
   set libs [concat [list $cell_lib] [lsearch -all -inline $slow_libs *sky130_sram_*]]
   foreach lib $libs {
     read_liberty $lib
