@@ -347,24 +347,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Signal wires are read from the NETS section of the DEF, whose ROUTED and
+# NEW statements name the layer of each segment.
 set wired_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set in [open $::env(CHECK_DEF)]
+set inside 0
+set net ""
+while {[gets $in line] >= 0} {
+  if {!$inside} {
+    set inside [regexp {^NETS\s} $line]
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[regexp {^END NETS} $line]} {
+    break
   }
-  incr wired_nets
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-      lappend layer_problems "net [$net getName] on [$layer getName]"
-      break
+  regexp {^\s*-\s+(\S+)} $line -> net
+  foreach {match kind name} [regexp -all -inline {(?:^|\s)(ROUTED|NEW)\s+(\S+)} $line] {
+    if {$kind eq "ROUTED"} {
+      incr wired_nets
+    }
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+      lappend layer_problems "net $net on $name"
     }
   }
 }
+close $in
 verdict "routing layers" [expr {[llength $layer_problems] == 0}] \
   [expr {[llength $layer_problems] ? [join [lrange $layer_problems 0 4] {; }] : "signals on $signal_layers, $wired_nets nets with wires"}]
 
@@ -409,7 +417,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -12,6 +12,7 @@ faults=(
   'pin_moved|FAIL west pins|/^    - pwdata\[5\] \+ NET/ { pin = 1 } pin && /\+ FIXED/ { $5 = 30000; pin = 0 }'
   'macro_moved|FAIL channels|/^    - u_avg_re[^ ]* sky130_sram/ { $7 += 30000 }'
   'supply_cut|FAIL supplies|/^    - VDD \( PIN VDD \)/ { sub(/ \( \* vccd1 \)/, "") }'
+  'wire_on_met5|FAIL routing layers|/^NETS / { nets = 1 } nets && /^    - psel \(/ { sub(/;$/, "+ ROUTED met5 ( 100000 100000 ) ( 100000 200000 ) ;") }'
 )
 
 status=0

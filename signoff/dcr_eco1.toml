@@ -64,11 +64,20 @@ except = [
 ]
 
 # ECO TARGETS
-# From the ECO plan: cells added and nets routed again, with room for the
-# repair and antenna cells of the stage, and no start cell moved.
+# The ECO plan (build/eco1/plan.txt) adds 446 cells and touches 263 nets of
+# the base, which with the 446 new nets makes 709 nets to route. The repair
+# of the new logic may add as much again, and no start cell may move.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 892
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1418
 
 [[inserted]]
 hold = { scan_en = 0 }
