@@ -295,18 +295,29 @@ route_and_mend_antennas
 # which every path and net of the released block meets its target, so only
 # new logic is repaired. A hold margin just under zero keeps the repair off
 # ends that meet hold narrowly.
+proc limit_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp -all {VIOLATED} $text]
+}
+
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   read_extracted_corners $eco_dir
   puts "eco: extracted, before repair round $round"
   set missed [report_corner_timing $eco_stage]
   file rename -force $eco_dir/timing.rpt $eco_dir/timing_round$round.rpt
-  if {!$missed} {
+  set violations [limit_violations]
+  puts "eco: $violations slew, capacitance and fanout violations"
+  if {!$missed && !$violations} {
     break
   }
   set added [repair_new_cells {
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    if {$missed} {
+      repair_timing -setup -setup_margin $eco_setup_margin
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
   }]
   puts "eco: repair round $round, $added cells more"
   route_and_mend_antennas
