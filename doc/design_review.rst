@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it by hand. A second round of cases was
 worked later against the specification. Every finding below is fixed in
-``doc/plan.rst`` and ``doc/interface.rst``. The last column names the test or
+*Wincanton-DCR implementation plan* and *Wincanton-DCR interface*. The last column names the test or
 run that covers it. Testbench runs are the ``+test=`` entries of
 ``design.json``.
 
@@ -178,3 +178,92 @@ forced on, entry into and exit from shift with every clock low, resets in
 test mode, and the crossing skew, since the DSPCLK root now trails the
 SMPCLK root by 0.18 ns instead of 0.57 ns. Tree latencies after layout were
 not part of the review. They are in ``runs/r10_clock_insertion.rst``.
+
+Review of the error counters of revision 0x02
+---------------------------------------------
+
+Release 1.2 makes ``OVERRUNS`` and ``DROPS`` saturate and clear on read, as
+an ECO on the routed block of release 1.1. The change and its RTL were
+reviewed independently of their design, from the specification, the change
+as specified, the interface of revision 0x01 and the changed register file
+with the APB side and the synchronizers. The cases were worked cycle by cycle
+with both clocks and each synchronizer resolving a cycle early or late, and
+in a simulation of the APB side and the register file together in which the
+SMPCLK phase was swept in 1.25 ns steps and ``presetn`` in 0.5 ns steps, with
+pulses from 0.5 to 100 ns. No static timing, gate-level simulation or
+equivalence check was part of the review, and the simulation had no
+metastability model. No serious fault was found. Each minor finding is a
+corner that the interface now names, and none needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``presetn`` asserted while ``pready`` is high for a read of the
+       counts: ``prdata`` has taken the data, the SMPCLK side sees the
+       request fall with ``p_live`` still high and clears, but the master,
+       reset with the APB side, may never take the data. All counts of that
+       read are lost.
+     - minor
+     - Inherent to the handshake, which cannot tell whether the master
+       samples ``prdata`` a PCLK cycle later. Named in *Wincanton-DCR
+       interface*, section *Error counters*.
+     - ``make eco1-counters``, ``presetn`` swept across the end of a read
+   * - ``presetn`` within about one PCLK cycle after a read of the counts has
+       completed: ``p_live`` falls by the clear cycle, the clear is skipped
+       and the next read returns the same counts again.
+     - minor
+     - The other side of the same uncertainty, placed at the master's
+       sampling edge. Named in *Error counters*.
+     - ``make eco1-counters``, ``presetn`` sweep
+   * - A count read as 0xFFFF: events between the answer and the clear are
+       masked by the saturation, so the next read returns 0, not 1.
+     - minor
+     - At most one window of about ten SMPCLK cycles per read, only once a
+       count has stopped. Keeping those events would need a register. Named
+       in *Error counters*.
+     - ``make eco1-counters``, saturation cases
+   * - ``smp_rst_n`` in the two PCLK cycles before a read completes: the
+       synchronized acknowledge is already high, and the read ends with
+       ``prdata`` 0 and ``pslverr`` low instead of ``pslverr`` high.
+     - minor
+     - The same in revision 0x01. Named in *Error counters*; the counts are
+       reset as specified.
+     - ``+test=smp_reset``
+   * - With ``test_mode`` high the reset synchronizers are bypassed, and a
+       ``presetn`` pulse shorter than one SMPCLK period during a read drops
+       the request without reaching ``p_live``, so the counts of an
+       abandoned read are cleared.
+     - minor
+     - Test mode only. The interface states that the reset rules for the
+       counts hold with ``test_mode`` low.
+     - ``make eco1-counters``, short ``presetn`` pulses at the register
+       file's own input, which follows the pin in test mode
+   * - The interface and the bring-up steps of revision 0x01 give ``ID`` as
+       0x4443_5201 and all counters as wrapping.
+     - minor
+     - *Wincanton-DCR interface* gives both revisions side by side, and
+       *Wincanton-DCR integration notes* the value of each release.
+     - ``+test=regs`` reads ``ID``
+
+Cases worked that held: an event in the clear cycle, at the answer, between
+the answer and the clear and just after it (always kept); saturation with an
+increment and the clear of a saturated count with an event in the same cycle
+(the next read returns 1); each half of ``OVERRUNS`` cleared by its own value
+with events on one half only; the difference of count and returned value,
+which cannot wrap because a count only rises between the answer and the
+clear and only ``smp_rst_n`` writes it otherwise; ``presetn`` before the
+request is seen, between the answer and the PCLK side taking the data, and
+in the same edge (nothing cleared); ``req_seen`` and ``p_live`` falling up
+to a cycle apart in either order; reads back to back, which meet the cleared
+count because a new request waits for the acknowledge to fall; writes of the
+counts (``pslverr``, no change); ``RECORDS``, which wraps and is never
+cleared; table and history accesses through ``ANSWER``; scan shift, since
+loaded codes 6 and 7 only return to ``IDLE``; and the payload crossing, since
+``req_addr`` and ``req_write`` are read at the exit of ``ANSWER`` while the
+acknowledge still holds them. The change uses the two free codes of the
+3-bit state and the held ``rsp_rdata``, and adds no register.

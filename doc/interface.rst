@@ -1,8 +1,10 @@
 Wincanton-DCR interface
 =======================
 
-This document gives what is seen at the ports and registers of the block. The
-arithmetic behind the record fields is in ``doc/plan.rst``.
+This document gives what is seen at the ports and registers of the block, in
+revision 0x02 (release 1.2). Revision 0x01 (release 1.1) differs only in its
+error counters and ``ID``, which *Error counters* sets side by side. The
+arithmetic behind the record fields is in *Wincanton-DCR implementation plan*.
 
 Ports
 -----
@@ -164,8 +166,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4443_5201
-     - block code and revision
+     - 0x4443_5202
+     - block code and revision (0x4443_5201 in revision 0x01)
    * - 0x004
      - ``CTRL``
      - RW
@@ -201,12 +203,12 @@ Registers
      - 14:0 least envelope peak of a locked window
    * - 0x01C
      - ``OVERRUNS``
-     - RO
+     - RC
      - 0
      - 15:0 measurement windows skipped, 31:16 reference windows skipped
    * - 0x020
      - ``DROPS``
-     - RO
+     - RC
      - 0
      - 15:0 records dropped with the record buffer full
    * - 0x024
@@ -230,8 +232,9 @@ Registers
      - none
      - 31:16 ``sin_i``, 15:0 ``cos_i``, i = 0 to 511
 
-Unused bits read as zero and are ignored on writes. The counters wrap at
-2^16. Reserved fields of a written value are not checked.
+Unused bits read as zero and are ignored on writes. RC registers are read
+only and cleared by a read, as *Error counters* below describes. ``RECORDS``
+wraps at 2^16. Reserved fields of a written value are not checked.
 
 - ``CTRL.enable`` starts the search on both channels. Clearing it stops
   each channel after an open window has closed.
@@ -242,6 +245,76 @@ Unused bits read as zero and are ignored on writes. The counters wrap at
   is busy.
 - The configuration registers are in the SMPCLK domain. ``presetn`` alone
   leaves them unchanged.
+
+Error counters
+--------------
+
+``OVERRUNS`` holds two counts, one in each half, and ``DROPS`` one. Software
+logs them every few seconds, so from revision 0x02 on a count stops at
+0xFFFF and a read clears what it returned. A count that wrapped could not be
+told from a small one (a channel that skips every window at 10 kHz wraps in
+6.6 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - revision 0x01 (release 1.1)
+     - revision 0x02 (release 1.2)
+   * - ``ID``
+     - 0x4443_5201
+     - 0x4443_5202
+   * - event with a count at 0xFFFF
+     - the count wraps to 0
+     - the count stays at 0xFFFF
+   * - read of ``OVERRUNS`` or ``DROPS``
+     - returns the counts and changes nothing
+     - returns the counts and clears the counts that it returned
+   * - write of ``OVERRUNS`` or ``DROPS``
+     - ``pslverr``, nothing changes
+     - ``pslverr``, nothing changes
+   * - ``RECORDS``
+     - wraps, never cleared
+     - wraps, never cleared
+
+In revision 0x02 the clear takes effect once the read has completed, a few
+SMPCLK cycles after the value was taken. It subtracts the value returned, so
+events counted in between are kept, and so is an event in the SMPCLK cycle
+of the clear itself: the next read then returns 1. Each half of ``OVERRUNS``
+is cleared by its own value, and a half whose count did not change reads 0
+afterwards. Every completed read clears, whichever master makes it, a
+debugger included. Note that a count that reads 0xFFFF has stopped, so the
+events between that read and its clear (at most about ten SMPCLK cycles) are
+not counted.
+
+A count is cleared only by a read whose data reaches ``prdata``. The
+request and acknowledge cross between PCLK and SMPCLK through synchronizers,
+and a reset during a read of ``OVERRUNS`` or ``DROPS`` therefore has these
+outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset during the read
+     - outcome
+   * - ``presetn`` before the data reaches ``prdata``
+     - nothing is cleared and the read ends without data
+   * - ``presetn`` in the PCLK cycle in which ``pready`` is high
+     - the counts that the read returned are cleared, although the APB
+       master, which is reset with the APB side, may not take them. All
+       counts of that read can be lost
+   * - ``presetn`` within one PCLK cycle after the read completed
+     - the clear may be skipped, and the next read returns those counts
+       again
+   * - ``smp_rst_n``
+     - every count returns to 0 with the rest of the SMPCLK side. A read
+       whose acknowledge has reached the PCLK side in the two PCLK cycles
+       before the reset completes with ``prdata`` 0 and ``pslverr`` low
+       (as in revision 0x01), and any other read ends with ``pslverr``
+
+These hold with ``test_mode`` low. With ``test_mode`` high the reset
+synchronizers are bypassed, and a ``presetn`` pulse shorter than one SMPCLK
+period during a read can clear the counts of a read that was abandoned.
 
 Results
 -------
@@ -313,6 +386,11 @@ Where requests meet
        and counted
    * - window due while its channel's banks are busy
      - skipped whole, counted in ``OVERRUNS``, prediction one period on
+   * - overrun or dropped record in the SMPCLK cycle in which a read clears
+       its count (revision 0x02)
+     - counted; the next read returns 1
+   * - reset during a read of ``OVERRUNS`` or ``DROPS`` (revision 0x02)
+     - as listed under *Error counters*
    * - rate switch inside a window or during the FFT
      - no word is lost and no DSPCLK phase is shorter than 6.25 ns; the FFT
        runs on at the new rate

@@ -11,7 +11,7 @@ level named ``dcr``.
 
 This document is the specification that the RTL, the reference model
 (``model/dcr_model.py``) and the testbench are written against. Ports,
-registers and the record are in ``doc/interface.rst``. Every integer formula
+registers and the record are in *Wincanton-DCR interface*. Every integer formula
 below is exact: the reference model computes the same bits, and the testbench
 compares records bit for bit.
 
@@ -50,7 +50,7 @@ Samples and words
 -----------------
 
 Each 80 MHz word carries two consecutive 14-bit two's-complement samples of
-each channel (bit fields in ``doc/interface.rst``). A channel's word n becomes
+each channel (bit fields in *Wincanton-DCR interface*). A channel's word n becomes
 one complex bank word: the even sample times two in bits 15:0 (real part) and
 the odd sample times two in bits 31:16 (imaginary part). The factor of two
 leaves one guard bit, which keeps every later sum inside 16 bits.

@@ -2,7 +2,7 @@ Wincanton-DCR verification
 ==========================
 
 The block is verified against the reference model ``model/dcr_model.py``,
-which implements ``doc/plan.rst`` in integer arithmetic. The model writes each
+which implements *Wincanton-DCR implementation plan* in integer arithmetic. The model writes each
 test case into ``tests/cases/NAME/``, and the self-checking testbench
 ``tb/dcr_tb.sv`` replays the case through the ports and compares every record
 with the model's, bit for bit.
@@ -206,6 +206,57 @@ two clock edges. The ``smp_reset`` run places a 3.125 ns pulse in the fifth
 SMPCLK cycle after the last word of a measurement window, when the engine has
 flagged the close and the sequencer has not yet taken it. ``STATUS`` must
 then read idle, as after any reset, and every other register its reset value.
+
+Revision 0x02 of the error counters
+-----------------------------------
+
+Release 1.2 is verified on a copy of the RTL and the benches with the
+patches in ``eco/`` applied (``make eco1-src``, under ``build/eco1/src``).
+The bench keeps every run and check of release 1.1, now expects ``ID``
+0x4443_5202, and adds up the counts that its own reads return, since each
+read clears them. New checks go into the existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision 0x02 checks
+   * - ``regs``
+     - ``ID`` 0x4443_5202 in the register map
+   * - ``overrun``
+     - ``OVERRUNS`` read after each record of the overrun case and a period
+       later, so that one read returns the reference half alone; a read
+       right after another returns 0; ``RECORDS`` unchanged by reads; then a
+       second pass with ``OVERRUNS`` read over and over at random pauses,
+       so that skips fall between the answer of a read and its clear, in
+       which all reads together return every skip once
+   * - ``backpressure``
+     - ``DROPS`` after a long stall, writes of ``DROPS`` and ``OVERRUNS``
+       refused without a clear, a second read that returns 0, ``RECORDS``
+       still counting
+   * - ``p_reset``
+     - reads of ``OVERRUNS`` met by ``presetn`` at 2.5 ns steps while
+       ``pready`` is low; none may clear, so the first read that completes
+       returns every skip of the case
+   * - ``smp_reset``
+     - ``smp_rst_n`` during a read of ``OVERRUNS`` that holds skips; the
+       counts start from 0 again
+
+Cycle-exact cases need the register file alone, so ``make eco1-counters``
+runs a bench of its own (``tests/counters/counters_tb.sv``, added by a
+patch) on ``dcr_regs`` with the request and acknowledge of the APB side
+modelled. Its sections: reset values; a single event at each SMPCLK cycle
+around a read, checking that it is returned by that read or kept for the
+next; events on one half of ``OVERRUNS`` only; 600 reads back to back of
+all three counters and ``RECORDS`` under random events; writes; saturation
+at 0xFFFF with further events, the clear of a saturated count with an
+event in the clear cycle, and the ``RECORDS`` wrap; ``presetn`` at each
+SMPCLK cycle from 8 before to 5 after the PCLK side takes the data, with
+the outcome that *Wincanton-DCR interface*, section *Error counters*,
+allows for each; pulses shorter than one SMPCLK cycle at the unit's reset
+input, which the pin reaches directly only in test mode; and
+``smp_rst_n`` during reads. It ends with ``COUNTERS PASS``, and runs in CI
+(``ci-eco1``) and in ``make signoff``.
 
 Coverage
 --------

@@ -89,9 +89,18 @@ standard-cell area without macros.
      - 7 at global route (target 10)
      - router 0; KLayout 0
      - 502,476
+   * - ``r12_eco1``
+     - ECO on run 11's routed block, GDS, whole sign-off of ``dcr_eco1``, recorded
+     - +0.856 / +1.959 sign-off
+     - 0 / 0
+     - +0.051 sign-off
+     - not run (incremental route of 1,309 nets)
+     - router 0; KLayout 0
+     - 507,644
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
 by unit. The routed block of run 11 is in ``routed.png`` and its clock tree
-in ``clock.png``. ``r03_mutants`` and
+in ``clock.png``. ``eco1.png`` shows the cells that the ECO of run 12 added
+and the registers whose logic it replaced. ``r03_mutants`` and
 ``r07_mutants`` record the function sign-off's mutant runs.

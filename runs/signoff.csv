@@ -13,3 +13,17 @@ dcr,setup_slack_ns,0.856359
 dcr,synth_cells,39813
 dcr,timed_endpoints,39386
 dcr,wire_length_um,3.12089e+06
+dcr_eco1,bench_refresh_dsp_cycles,5602
+dcr_eco1,cell_area_um2,507644
+dcr_eco1,core_area_um2,5.80851e+06
+dcr_eco1,die_area_um2,5.91026e+06
+dcr_eco1,excepted_endpoints,920
+dcr_eco1,exceptions,18
+dcr_eco1,hold_slack_ns,0.051284
+dcr_eco1,max_delays_ns,10
+dcr_eco1,period_ns,12.5
+dcr_eco1,power_mw,99.1236
+dcr_eco1,setup_slack_ns,0.856359
+dcr_eco1,synth_cells,40000
+dcr_eco1,timed_endpoints,39386
+dcr_eco1,wire_length_um,3.18976e+06
