@@ -258,6 +258,18 @@ input, which the pin reaches directly only in test mode; and
 ``smp_rst_n`` during reads. It ends with ``COUNTERS PASS``, and runs in CI
 (``ci-eco1``) and in ``make signoff``.
 
+Both benches fail on the RTL of revision 0x01 (the counter simulation with
+3,708 missed checks; the sign-off bench in the ``regs``, ``smp_reset``,
+``p_reset``, ``backpressure`` and ``overrun`` runs). Nine faults were planted
+in the patched register file, one at a time: a clear that sets the count to
+0, the reference half cleared by the measurement answer, abandoned reads that
+still clear, the counts reset by ``presetn`` (two forms), the ``p_live`` test
+of the clear state removed, the event of the clear cycle dropped, ``DROPS``
+wrapping and a wrong all-ones test at the clear. The counter simulation
+catches all nine and the sign-off bench the first five. The mutant draws
+tried at this level (the sign-off's and one with another seed) put no mutant
+into the new counter logic.
+
 Coverage
 --------
 

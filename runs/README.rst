@@ -97,6 +97,14 @@ standard-cell area without macros.
      - not run (incremental route of 1,309 nets)
      - router 0; KLayout 0
      - 507,644
+   * - ``r13_release``
+     - clean-clone ``make signoff`` of both levels, hand-off of release 1.2
+     - as run 12 (the same DEFs)
+     - 0 / 0
+     - +0.051 sign-off
+     - as run 12
+     - router 0; KLayout 0
+     - 507,644
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

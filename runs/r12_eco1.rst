@@ -234,3 +234,8 @@ Not run or not checked
 - The reference model holds no registers, so it needed no patch.
 - The clean-clone run of ``make signoff`` with both levels is recorded in
   ``runs/r13_release.rst``.
+- Saturation, the ``RECORDS`` wrap and an event in the exact cycle of a
+  clear cannot be reached in the sign-off bench's short runs. They are
+  checked by the counter simulation on the register file alone, which
+  catches nine planted faults of the counter logic; the sign-off bench
+  catches five of them.

@@ -10,9 +10,31 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ![routed block](runs/routed.png)
 
+## Release 1.2
+
+Release 1.2 carries revision 0x02 of the register file: `OVERRUNS` and
+`DROPS` stop at 0xFFFF instead of wrapping, a read clears the counts that it
+returned, and `ID` reads 0x4443_5202 (`doc/interface.rst`, section Error
+counters). It is the first functional ECO on the signed-off block, level
+`dcr_eco1`: the patches in `eco/` are applied to a copy of the RTL and the
+benches, and `flow/eco1.tcl` edits release 1.1's routed database, which make
+still builds as released. No register was added. The ECO added 823 cells
+and removed 151, moved none, and routed 1,309 nets again; the outline, pins,
+macros, placement and clock tree of release 1.1 are unchanged
+(`runs/r12_eco1.rst`, picture `runs/eco1.png`).
+
+Release 1.2 is **signed off**. A clean clone of commit a7761ce ran
+`make signoff`, which rebuilt both levels from an empty build folder:
+`SIGNOFF PASS` at `dcr` and at `dcr_eco1` (30 checks each, every mode and
+corner, the record included, and at `dcr_eco1` the frozen check and the
+ECO's goals), and every own script passes at both levels: scan shift through
+all 16 chains, rate switch, four-state reset, the counter simulation (ECO
+level), the clock report and the floorplan check. 17 steps passed, 0 failed
+(`runs/r13_release.rst`). Nothing is open.
+
 ## Release 1.1
 
-This is release 1.1 of the block, and it is **signed off**. Its figures come
+Release 1.1 carries revision 0x01 and is **signed off**. Its figures come
 from commit b2b13c6. A clean clone of that commit ran `make signoff`: the
 sign-off command gives `SIGNOFF PASS` at level `dcr` (30 checks, every mode
 and corner, the record included), and the project's scan shift,
@@ -31,27 +53,29 @@ commit.
 
 ## Targets and results
 
-Figures come from run 11, the sign-off of commit b2b13c6, unless another
-run is named (`runs/README.rst`).
+Release 1.1's figures come from run 11, the sign-off of commit b2b13c6, and
+release 1.2's from run 12, the sign-off of level `dcr_eco1` in the tree
+(`runs/README.rst`), unless another run is named.
 
-| target (the specification's) | measured | source |
-| --- | --- | --- |
-| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | bench |
-| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | bench runs `offset*` |
-| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | sign-off |
-| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | sign-off |
-| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95), the flow's own timing | ECO stage |
-| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | `make clock-report` |
-| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | `make clock-report` |
-| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | floorplan check |
-| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | sign-off |
-| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | sign-off |
-| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | `make rate-switch` |
+| target (the specification's) | release 1.1 | release 1.2 | source |
+| --- | --- | --- | --- |
+| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | bench |
+| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | bench runs `offset*` |
+| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | sign-off |
+| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | sign-off |
+| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the flow's own timing |
+| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | clock report |
+| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | clock report |
+| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | floorplan check |
+| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | sign-off |
+| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | sign-off |
+| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | rate-switch simulation |
 
-Power on the full-rate workload is 99.08 mW at tt_025C_1v80, 72.9 mW of it
-in the SRAMs (typical views, so an estimate). Clock pins see at most
-0.118 ns of slew at the typical corner. Coverage is 99.7% of lines and 99.6%
-of branches; mutants 28 of 30 and 20 of 20 are caught.
+Power on the full-rate workload is 99.08 mW (release 1.1) and 99.12 mW
+(release 1.2) at tt_025C_1v80, 72.9 mW of it in the SRAMs (typical views, so
+an estimate). Clock pins see at most 0.118 ns (0.121 ns) of slew at the
+typical corner. Coverage is 99.7% of lines and 99.6% of branches at both
+levels; mutants 28 of 30 and 20 of 20 are caught at both.
 
 ## What is closed and what is open
 
@@ -63,10 +87,40 @@ sign-off modes and the flow's capture mode, the flow from synthesis to GDS,
 and the hand-off package (`make handoff`, with its Liberty checked against
 the block's own timing). Equivalence, crossings, timing in every mode and
 corner, clock insertion and skew, electrical limits, antennas, power, IR
-drop, DRC and LVS pass. Nothing is open.
+drop, DRC and LVS pass. For release 1.2 the ECO stage, its frozen check and
+its goals, the equivalence of the edited netlist with the patched synthesis
+and RTL, the extended bench and the counter simulation pass as well. Nothing
+is open.
 
 Known weaknesses:
 
+- Revision 0x02 has corners that the handshake cannot avoid, named in
+  `doc/interface.rst` (Error counters): `presetn` while `pready` is high for
+  a counter read clears counts that the master may never take, `presetn`
+  just after a completed read can leave them to be returned again, and a
+  count that reads 0xFFFF does not count events between that read and its
+  clear. In test mode a `presetn` pulse shorter than one SMPCLK cycle can
+  clear the counts of an abandoned read; only the counter simulation covers
+  that case, at the register file's own input.
+- The counters' registers lie in two groups 1.2 mm apart, where release
+  1.1's placement put them, so the ECO's carry chains cross the die. The
+  repair rebuilt that logic to meet setup, so the routed cells are not a
+  copy of the patched synthesis; the sign-off's equivalence check proves
+  them equal. The ECO's path into `overruns_r` now lies among the five
+  worst of half mode (+2.036 ns).
+- The clear relies on `rsp_rdata` still holding the answer when the clear
+  state comes, which holds because nothing else writes it in between. No
+  check would notice a later change of the state machine that broke this.
+  Four planted faults of the counter logic (the `p_live` test of the clear
+  state dropped, the event of the clear cycle dropped, `DROPS` wrapping, a
+  wrong all-ones test at the clear) fail only the counter simulation, not
+  the sign-off bench, and no mutant of either draw tried fell in the new
+  counter logic.
+- The ECO plan keeps the routed logic of a register only where a SAT proof
+  (`z3`) shows its next state unchanged; any other answer copies the new
+  cone. Its removed cells are listed in the frozen table of
+  `signoff/dcr_eco1.toml`, and `make signoff` checks that the two lists
+  agree, so a rebuilt base with other names stops there.
 - DRC and LVS take the SRAMs as black boxes, and their timing and power
   rest on the kit's typical views, so those figures are estimates.
 - Slow-corner insertion has 0.15 ns of margin, and the tree is sensitive to
@@ -78,7 +132,7 @@ Known weaknesses:
   clears them.
 - The sign-off's comparison of the routed netlist with the RTL leaves 713 of
   its 18,437 compare points to 64 random runs of 20,000 cycles (693 in run
-  09): products, sums and CORDIC steps of the butterflies, the correction
+  09, 473 at level `dcr_eco1` in run 12): products, sums and CORDIC steps of the butterflies, the correction
   unit and the fit, bank parities and one SRAM chip select. Every
   equivalence check holds `scan_en` low, so the scan path rests on the scan
   shift simulation and the shift timing (`doc/verification.rst`, section
@@ -92,8 +146,10 @@ Known weaknesses:
 
 ## Hand-off
 
-`make handoff` (`handoff.mk`) builds the delivery under `build/handoff` from the routed
-block: GDS, abstract LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and
+`make handoff` (`handoff.mk`) builds release 1.2's delivery under
+`build/handoff-1.2` from the ECO's routed block, and
+`make handoff RELEASE=1.1` release 1.1's under `build/handoff-1.1`. Each
+holds: GDS, abstract LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (and a shift-mode model at each), the netlist with and without
 power pins, SPEF at each corner, the SDC of each mode written from the routed
 database, the timing and IR reports, the clock report, the scan chain
@@ -105,13 +161,14 @@ reads.
 | folder | content |
 | --- | --- |
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), verification (`verification.rst`), integration notes and the design review |
-| `rtl/` | the RTL, one module per file; SRAMs, clock gates, clock selects and synchronizers behind wrappers |
+| `rtl/` | the RTL of release 1.1, which the lock holds, one module per file; SRAMs, clock gates, clock selects and synchronizers behind wrappers |
 | `model/` | the bit-exact reference model, the case generator and its self-checks |
 | `tb/`, `tests/` | the self-checking testbench, SRAM and cell models for simulation, test cases, the rate-switch, reset and scan shift simulations, planted faults |
 | `constraints/` | the SDC for the modes `full`, `half` and `shift`, and the flow's `capture` mode |
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
 | `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks and the layout pictures |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src` |
+| `signoff/` | the sign-off configurations of both levels and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -119,16 +176,17 @@ reads.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. Synthesis, layout, simulation and equivalence
-use the tools named in `tools/README.rst`; OpenROAD, KLayout, Verilator and
-Python 3 with NumPy do the rest. The kit is sky130A in `$PDK_ROOT`.
+use the tools named in `tools/README.rst`; OpenROAD, KLayout, Verilator,
+Python 3 with NumPy and the SAT solver `z3` (for the ECO plan) do the rest. The kit is sky130A in `$PDK_ROOT`.
 
 ## Running
 
-    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off
+    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off, and the ECO level's function sign-off and counter simulation
     make grt         # synthesis to global route, each stage from the last one that changed
     make eco gds views   # clock tree, routing, ECO, GDS and hand-off views
-    make signoff     # rebuild to GDS, the whole sign-off and the own scripts; about 40 minutes
-    make handoff     # the delivery for chip integration under build/handoff
+    make eco1-diff eco1 eco1-gds   # release 1.2: the ECO plan and the stage on release 1.1's routed block
+    make signoff     # both levels from a clean checkout: the release, then the ECO, each with the whole sign-off and the own scripts
+    make handoff     # release 1.2's delivery for chip integration (RELEASE=1.1 for release 1.1)
 
 The block is one flat level, so the sign-off's timing of the block is its flat
 timing and no separate flat run exists.
