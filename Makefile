@@ -403,4 +403,5 @@ help:
 	@echo "THREADS=$(THREADS) SCAN=$(SCAN) NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF)"
 include ci.mk
 include eco1.mk
+include spare.mk
 include handoff.mk
