@@ -59,6 +59,29 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 | build/eco1/src/design.jso
 	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
 
+# SYNTHESIS OF THE METAL-ONLY COPY
+# Revision 0x03's RTL of build/meco1/src, the reference of the metal-only
+# change's equivalence. Its digest covers the RTL patches of both revisions.
+MECO_SYNTH_DIR     := build/meco1/synth
+MECO_SYNTH_NETLIST := $(MECO_SYNTH_DIR)/dcr.v
+MECO_SYNTH_SOURCES := $(addprefix build/meco1/src/,$(RTL_SOURCES))
+MECO_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) \
+  $(sort $(wildcard eco/*_rtl_*.patch)) $(sort $(wildcard eco/meco1/*_rtl_*.patch)); } 2>&1 | sha256sum | cut -c1-64)
+
+.PHONY: meco1-synth
+meco1-synth: $(MECO_SYNTH_NETLIST)
+
+$(MECO_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(MECO_SYNTH_DIGEST) | cmp -s - $@ || echo $(MECO_SYNTH_DIGEST) > $@
+
+$(MECO_SYNTH_NETLIST): $(MECO_SYNTH_DIR)/inputs.sha256 | build/meco1/src/design.json
+	rm -rf $(MECO_SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(MECO_SYNTH_DIR) SYNTH_SOURCES="$(MECO_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(MECO_SYNTH_DIR)/run.json tools/synth.tcl > $(MECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(MECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(MECO_SYNTH_DIR)/synth.log
+
 # SRAM VIEWS FOR LAYOUT
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
 # meets and which stops the repair at the slow corner. The layout reads these
