@@ -2,8 +2,9 @@ Wincanton-DCR interface
 =======================
 
 This document gives what is seen at the ports and registers of the block, in
-revision 0x02 (release 1.2). Revision 0x01 (release 1.1) differs only in its
-error counters and ``ID``, which *Error counters* sets side by side. The
+revision 0x03 (release 1.3). Revisions 0x01 (release 1.1) and 0x02 (release
+1.2) differ only in their error counters, ``STATUS`` bit 5 and ``ID``, which
+*Error counters* sets side by side. The
 arithmetic behind the record fields is in *Wincanton-DCR implementation plan*.
 
 Ports
@@ -166,8 +167,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4443_5202
-     - block code and revision (0x4443_5201 in revision 0x01)
+     - 0x4443_5203
+     - block code and revision (0x4443_5202 in revision 0x02, 0x4443_5201
+       in revision 0x01)
    * - 0x004
      - ``CTRL``
      - RW
@@ -179,7 +181,8 @@ Registers
      - RO
      - 0x0000_0004
      - 0 measurement locked, 1 reference locked, 2 idle, 3 DSPCLK at half
-       rate, 4 a reference result exists
+       rate, 4 a reference result exists, 5 ``count_full``: an error count
+       is at 0xFFFF (revision 0x03, reads 0 before)
    * - 0x00C
      - ``PERIOD``
      - RW
@@ -261,19 +264,30 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
    * - behaviour
      - revision 0x01 (release 1.1)
      - revision 0x02 (release 1.2)
+     - revision 0x03 (release 1.3)
    * - ``ID``
      - 0x4443_5201
      - 0x4443_5202
+     - 0x4443_5203
    * - event with a count at 0xFFFF
      - the count wraps to 0
+     - the count stays at 0xFFFF
      - the count stays at 0xFFFF
    * - read of ``OVERRUNS`` or ``DROPS``
      - returns the counts and changes nothing
      - returns the counts and clears the counts that it returned
+     - as revision 0x02
    * - write of ``OVERRUNS`` or ``DROPS``
      - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
+     - ``pslverr``, nothing changes
+   * - ``STATUS`` bit 5
+     - 0
+     - 0
+     - ``count_full``, high while either half of ``OVERRUNS`` or ``DROPS``
+       is at 0xFFFF
    * - ``RECORDS``
+     - wraps, never cleared
      - wraps, never cleared
      - wraps, never cleared
 
@@ -286,6 +300,15 @@ afterwards. Every completed read clears, whichever master makes it, a
 debugger included. Note that a count that reads 0xFFFF has stopped, so the
 events between that read and its clear (at most about ten SMPCLK cycles) are
 not counted.
+
+From revision 0x03 on, ``STATUS.count_full`` lets software that logs the
+counts see that one has stopped without reading it, since that read would
+clear it. The bit is the OR of the three counts' all-ones tests, taken
+when the SMPCLK side answers the read, and reading ``STATUS`` clears
+nothing. A count that reaches 0xFFFF in the few SMPCLK cycles between that
+answer and the end of the access therefore shows at the next read of
+``STATUS``. The bit falls only when a read of the full count clears it, and
+stays high while another count is still full.
 
 A count is cleared only by a read whose data reaches ``prdata``. The
 request and acknowledge cross between PCLK and SMPCLK through synchronizers,
