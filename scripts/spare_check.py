@@ -142,7 +142,7 @@ def main():
             + (f" ({', '.join(sorted(unnamed)[:5])})" if unnamed else ""))
     verdict(bool(clusters), f"clusters: {len(clusters)} found")
 
-    flops = re.compile(r"__(s?dfx|s?dfr|s?dfs|s?dfb|s?edf|dl[a-z]*|dfxbp|dfrbp|dfbbp|sdlclkp|dlclkp)")
+    flops = re.compile(r"__(s?dfx|s?dfr|s?dfs|s?dfb|s?edf|dl[xr]|dfxbp|dfrbp|dfbbp|sdlclkp|dlclkp)")
     wrong_mix = []
     flop_cells = []
     for cluster, names in sorted(clusters.items()):
@@ -157,7 +157,7 @@ def main():
         if count != want:
             wrong_mix.append(cluster)
     verdict(not wrong_mix, f"mix: {len(clusters) - len(wrong_mix)} of {len(clusters)} clusters hold exactly the plan's "
-            f"{sum(mix.values())} gates and one tie cell" + (f" (not: {', '.join(wrong_mix[:5])})" if wrong_mix else ""))
+            f"{sum(mix.values())} cells and one tie cell" + (f" (not: {', '.join(wrong_mix[:5])})" if wrong_mix else ""))
     verdict(not flop_cells, f"no spare flop or latch: {len(flop_cells)} found"
             + (f" ({', '.join(flop_cells[:5])})" if flop_cells else ""))
 
@@ -181,20 +181,33 @@ def main():
             pins = cells[master]["pins"]
             if not pins:
                 sys.exit(f"spare_check: {master} has no signal pins in the cell LEF")
-            on_tie = []
-            off_tie = []
+            on_tie, signal, floating, wrong = [], [], [], []
+            output_used = False
             for pin, direction in pins.items():
                 net = pin_net.get((name, pin))
-                if direction == "INPUT":
-                    (on_tie if net == (high if high_input else low) else off_tie).append(pin)
-                elif net is not None:
-                    off_tie.append(pin)
-            if off_tie and len(on_tie) + len(off_tie) > 0:
-                if any(pins[p] != "INPUT" for p in off_tie):
-                    used.append(name)
+                if direction != "INPUT":
+                    output_used = output_used or net is not None
+                elif net == (high if high_input else low):
+                    on_tie.append(pin)
+                elif net is None:
+                    floating.append(pin)
+                elif re.fullmatch(re.escape(prefix) + r"\w+_(lo|hi)", net):
+                    wrong.append(pin)
                 else:
-                    untied.append(f"{name} inputs {','.join(off_tie)} off the tie with the output open")
-    verdict(not untied, f"ties: {len(untied)} spare cells with an input off its tie and no output in use"
+                    signal.append(pin)
+            # A cell without outputs (an antenna diode) is in use when its
+            # pin is on a signal net.
+            has_output = any(d != "INPUT" for d in pins.values())
+            in_use = output_used or (not has_output and bool(signal))
+            if in_use:
+                used.append(name)
+            if floating:
+                untied.append(f"{name} inputs {','.join(floating)} on no net")
+            if wrong:
+                untied.append(f"{name} inputs {','.join(wrong)} on the wrong tie")
+            if signal and not in_use:
+                untied.append(f"{name} inputs {','.join(signal)} off the tie with the output open")
+    verdict(not untied, f"ties: {len(untied)} spare inputs floating, on the wrong tie, or off the tie of an unused cell"
             + (f" ({'; '.join(untied[:5])})" if untied else ""))
     lines.append(f"INFO spare cells in use: {len(used)}" + (f" ({', '.join(sorted(used))})" if used else ""))
 

@@ -1,0 +1,66 @@
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+read_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $pdk_ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $pdk_ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_def $::env(IMAGE_DEF)
+set block [ord::get_db_block]
+
+# GROUPS
+# Grid clusters, the extra sets beside u_regs' register groups, spares that
+# a metal-only change uses (their output is on a net), and u_regs' registers.
+set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+set groups [dict create grid {} sets {} used {} registers {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ${prefix}* $name]} {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match ${prefix}* [[$iterm getNet] getName]]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      dict lappend groups used $inst
+    } elseif {[string match ${prefix}g* $name]} {
+      dict lappend groups sets $inst
+    } else {
+      dict lappend groups grid $inst
+    }
+  } elseif {[string match u_regs.* $name] && [[$inst getMaster] isSequential]} {
+    dict lappend groups registers $inst
+  }
+}
+dict for {group insts} $groups {
+  puts "spare_image: $group [llength $insts] cells"
+}
+if {![llength [dict get $groups grid]]} {
+  error "spare_image: no spare cell in the layout"
+}
+
+# PICTURE
+proc draw_spares {} {
+  global groups block
+  set colours {grid {0 "#00ff00" "spare cells of the grid"} sets {7 "#00ffff" "spare sets beside u_regs"}
+    used {1 "#ff00ff" "spare cells in use"} registers {4 "#ff0000" "u_regs registers"}}
+  dict for {group insts} $groups {
+    lassign [dict get $colours $group] number colour text
+    foreach inst $insts {
+      gui::highlight_inst [$inst getName] $number
+    }
+  }
+  set die [$block getDieArea]
+  set x [expr {[ord::dbu_to_microns [$die xMin]] + 20}]
+  set y [expr {[ord::dbu_to_microns [$die yMax]] - 20}]
+  dict for {group insts} $groups {
+    lassign [dict get $colours $group] number colour text
+    gui::add_label $x $y "\u25a0" "top left" $colour 14
+    gui::add_label [expr {$x + 30}] $y "$text  [llength $insts]" "top left" white 14
+    set y [expr {$y - 40}]
+  }
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  save_image -width 1600 $::env(IMAGE_PNG)
+}
+gui::show draw_spares false
