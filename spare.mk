@@ -8,10 +8,22 @@ SPARE := $(BUILD)/spare
 .PHONY: spare-rate-switch spare-reset-x spare-counters spare spare-gds spare-views spare-image spare-clock-report spare-check-floorplan spare-scan spare-check \
   spare-check-faults spare-signoff-run spare-build
 
-$(SPARE)/inputs.sha: FORCE $(ECO)/dcr.odb flow/spare.tcl flow/settings_spare.tcl \
+# Cluster targets and wire-free sites, from release 1.2's routed DEF.
+$(SPARE)/places.sha: FORCE $(ECO)/dcr.odb scripts/spare_place.py scripts/spare_check.py flow/settings_spare.tcl flow/settings.tcl
+	$(inputs_hash)
+
+$(SPARE)/places.txt: $(SPARE)/places.sha
+	python3 scripts/spare_place.py --settings flow/settings_spare.tcl --lef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  --padded $$(sed -n 's/^set padded_masters {\(.*\)}/\1/p' flow/settings.tcl) \
+	  --macro-lef $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/lef/$(macro).lef) --def $(ECO)/final/dcr.def \
+	  --out $@.part
+	mv $@.part $@
+
+$(SPARE)/inputs.sha: FORCE $(ECO)/dcr.odb $(SPARE)/places.txt flow/spare.tcl flow/settings_spare.tcl \
   $(ROUTE_COMMON) $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
 	$(inputs_hash)
 
+$(SPARE)/dcr.odb: export SPARE_PLACES = $(SPARE)/places.txt
 $(SPARE)/dcr.odb: $(SPARE)/inputs.sha
 	$(call run_stage,spare)
 

@@ -53,7 +53,12 @@ Grid
 
 The core is divided into squares of 180 um. Every square that holds logic
 gets one cluster at its centre, or, where the centre lies in a macro's halo,
-at the logic cell nearest the centre. The largest distance from a point of a
+at the logic cell nearest the centre. Each cell of a cluster then goes to the
+nearest run of free sites, outside every macro halo, over whose signal pins
+no met1 wire or via pad of the routed block passes
+(``scripts/spare_place.py``). The router can then reach the pins without
+moving the wires that are there, now for the tie nets and later for a
+metal-only change. The largest distance from a point of a
 square to its centre is 127 um, and the plan allows 150 um from any logic
 cell to its nearest cluster, which leaves room for clusters moved by the
 legalizer where the rows are full.
@@ -68,9 +73,15 @@ Plan
 ----
 
 The figures below were computed by the stage's grid on release 1.2's routed
-block, in two trial runs of the stage made before this plan was committed;
-the first stopped because a cluster moved 61 um in full rows against a limit
-of 40 um, which was raised to 80 um.
+block, in two trial runs of the stage made before this plan was committed.
+The first stopped because a cluster moved 61 um in full rows against a limit
+of 40 um, which was raised to 80 um. The cells were then placed by the
+legalizer, and the sign-off of that block counted 465 nets rerouted against
+the goal of 337: the new pins sat under met1 wires, and the router moved 173
+neighbouring nets, 11 clock leaves among them. The wire-free sites above
+replaced the legalizer, and with every signal pin kept clear the limit on a
+cell's distance from its cluster's target was raised to 100 um. The goals
+were not changed. Measured figures are in *Run 14*.
 
 =========================================  ==============
 Item                                       Plan
@@ -80,7 +91,7 @@ Spare cells, tie cells included            2,482
 Tie nets                                   292
 Spare area                                 16,623 um2
 Spare area over logic area (507,644 um2)   3.27 % (2 to 4)
-Largest distance, logic cell to cluster    127 um (150)
+Largest distance, logic cell to cluster    127 um (limit 150)
 Cells moved                                0
 Nets rerouted                              337
 =========================================  ==============

@@ -43,4 +43,4 @@ set spare_group_sets 2
 set spare_max_distance 150.0           ;# um from any logic cell to its nearest cluster
 set spare_area_min_pct 2.0             ;# of the logic cell area
 set spare_area_max_pct 4.0
-set spare_displacement_limit 80.0      ;# um from a cluster's target to each of its cells, where rows are full
+set spare_displacement_limit 100.0     ;# um from a cluster's target to each of its cells, where rows are full

@@ -24,95 +24,21 @@ foreach inst [$block getInsts] {
 }
 puts "spare: [dict size $start_cells] start cells"
 
-# LOGIC AND HALOS
-# Logic cells are every standard cell but taps, binned by the grid.
-set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set pitch [expr {round($spare_pitch * $dbu)}]
-set halo [expr {round($spare_macro_halo * $dbu)}]
-set halos {}
-set bins [dict create]
-set logic_area 0.0
-set group_cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  if {[$master isBlock]} {
-    lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    continue
-  }
-  if {[string match *tapvpwrvgnd* [$master getName]]} {
-    continue
-  }
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  dict lappend bins [list [expr {($x - $core_x) / $pitch}] [expr {($y - $core_y) / $pitch}]] [list $x $y]
-  if {[string match $spare_group_pattern [$inst getName]] && [$master isSequential]} {
-    lappend group_cells [list $x $y]
+# PLACES
+# Cluster targets and legal, wire-free sites for every spare, computed from
+# release 1.2's routed DEF by scripts/spare_place.py.
+set clusters [dict create]
+set places {}
+set in [open $::env(SPARE_PLACES)]
+foreach line [split [read $in] "\n"] {
+  if {[llength $line] == 8} {
+    lassign $line cell master x y orient cluster target_x target_y
+    lappend places [list $cell $master $x $y $orient $cluster $target_x $target_y]
+    dict set clusters $cluster [list $target_x $target_y]
   }
 }
-
-proc in_halo {x y} {
-  foreach box $::halos {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# CLUSTER PLACES
-set clusters {}
-foreach key [lsort [dict keys $bins]] {
-  lassign $key column row
-  set x [expr {$core_x + $column * $pitch + $pitch / 2}]
-  set y [expr {$core_y + $row * $pitch + $pitch / 2}]
-  if {[in_halo $x $y]} {
-    set best {}
-    foreach point [dict get $bins $key] {
-      lassign $point px py
-      set distance [expr {hypot($px - $x, $py - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $px $py]
-      }
-    }
-    lassign $best - x y
-  }
-  lappend clusters [list [format r%02dc%02d $row $column] $x $y]
-}
-puts "spare: [llength $clusters] grid clusters at a pitch of $spare_pitch um"
-
-# Register groups of u_regs, split where x jumps by more than the gap.
-set groups {}
-set group {}
-set last {}
-foreach point [lsort -integer -index 0 $group_cells] {
-  if {[llength $last] && [lindex $point 0] - [lindex $last 0] > $spare_group_gap * $dbu} {
-    lappend groups $group
-    set group {}
-  }
-  lappend group $point
-  set last $point
-}
-if {[llength $group]} {
-  lappend groups $group
-}
-set group_number 0
-foreach group $groups {
-  incr group_number
-  set middle [expr {[llength $group] / 2}]
-  set x [lindex [lsort -integer [lmap point $group {lindex $point 0}]] $middle]
-  set y [lindex [lsort -integer [lmap point $group {lindex $point 1}]] $middle]
-  puts [format "spare: register group %d, %d registers, median at %.1f %.1f um" \
-    $group_number [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  for {set set_number 0} {$set_number < $spare_group_sets} {incr set_number} {
-    lappend clusters [list g$group_number[string index abcdefgh $set_number] $x $y]
-  }
-}
+close $in
+puts "spare: [llength $places] cells in [dict size $clusters] clusters from $::env(SPARE_PLACES)"
 
 # CELLS AND TIES
 # Each cluster's tie cell drives a high and a low net to the inputs. Outputs
@@ -121,17 +47,21 @@ global_route -start_incremental
 set spare_cells {}
 set spare_nets {}
 set spare_area 0.0
-foreach cluster $clusters {
-  lassign $cluster name x y
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] ${spare_prefix}${name}_tie]
-  set low [odb::dbNet_create $block ${spare_prefix}${name}_lo]
-  set high [odb::dbNet_create $block ${spare_prefix}${name}_hi]
-  [$tie findITerm LO] connect $low
-  [$tie findITerm HI] connect $high
+dict for {cluster target} $clusters {
+  set low [odb::dbNet_create $block ${spare_prefix}${cluster}_lo]
+  set high [odb::dbNet_create $block ${spare_prefix}${cluster}_hi]
   lappend spare_nets $low $high
-  set cells [list $tie]
-  foreach {master_name count} $spare_mix {
-    set master [[ord::get_db] findMaster $master_name]
+}
+foreach place $places {
+  lassign $place cell master_name x y orient cluster target_x target_y
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master ${spare_prefix}$cell]
+  set low [$block findNet ${spare_prefix}${cluster}_lo]
+  set high [$block findNet ${spare_prefix}${cluster}_hi]
+  if {$master_name eq $spare_tie} {
+    [$inst findITerm LO] connect $low
+    [$inst findITerm HI] connect $high
+  } else {
     set short [string map {sky130_fd_sc_hd__ {}} $master_name]
     set tied $low
     foreach pattern $spare_tie_high_patterns {
@@ -140,46 +70,36 @@ foreach cluster $clusters {
         break
       }
     }
-    for {set number 0} {$number < $count} {incr number} {
-      set inst [odb::dbInst_create $block $master ${spare_prefix}${name}_${short}_$number]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $tied
-        }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tied
       }
-      lappend cells $inst
     }
   }
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    lappend spare_cells [list $inst $x $y]
-  }
+  $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  lappend spare_cells [list $inst $target_x $target_y]
 }
-puts [format "spare: %d cells in %d clusters, %.0f um2, %.2f %% of %.0f um2 of logic" \
-  [llength $spare_cells] [llength $clusters] $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts [format "spare: %d cells placed, %.0f um2" [llength $spare_cells] $spare_area]
 
-# PLACEMENT
-# Start cells are locked, so the legalizer puts spares in free sites only.
+# Start cells are locked, and the spares' sites are already legal, so the
+# check must find nothing to move.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [dict get $start_cells [$inst getName]] ne "NONE"} {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
 set largest 0.0
 foreach spare $spare_cells {
   lassign $spare inst x y
   set box [$inst getBBox]
-  set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y) / $dbu}]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
   set largest [expr {max($largest, $distance)}]
 }
-puts [format "spare: legalized, largest move %.1f um, limit %.1f um" $largest $spare_displacement_limit]
-if {$largest > $spare_displacement_limit} {
-  utl::error FLW 71 "spare: a spare cell moved [format %.1f $largest] um from its cluster"
-}
+puts [format "spare: largest distance from a cluster's target %.1f um, limit %.1f um" $largest $spare_displacement_limit]
+check_placement -verbose
 foreach spare $spare_cells {
   [lindex $spare 0] setDoNotTouch 1
 }
@@ -218,16 +138,15 @@ set report [open $spare_dir/spare.rpt w]
 puts $report "router_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
 puts $report "openroad_antenna_pins $openroad_antenna_count"
-puts $report "clusters [llength $clusters]"
+puts $report "clusters [dict size $clusters]"
 puts $report "cells_added [llength $spare_cells]"
 puts $report "nets_added [llength $spare_nets]"
 puts $report [format "spare_area_um2 %.2f" $spare_area]
-puts $report [format "logic_area_um2 %.2f" $logic_area]
 puts $report [format "largest_move_um %.1f" $largest]
 puts $report ""
 puts $report "## clusters"
-foreach cluster $clusters {
-  lassign $cluster name x y
+dict for {name target} $clusters {
+  lassign $target x y
   puts $report [format "%s %.2f %.2f" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $report
