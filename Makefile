@@ -404,4 +404,5 @@ help:
 include ci.mk
 include eco1.mk
 include spare.mk
+include meco1.mk
 include handoff.mk
