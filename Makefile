@@ -285,27 +285,51 @@ power-sources: $(SOURCES_BUILT)
 # SIGN-OFF
 # The block is rebuilt from synthesis to GDS and the hand-off views, then the
 # sign-off command runs every check in every mode and corner, and the
-# project's own scripts follow. Every step runs even after a failure, and
-# the run ends with a count. The block is one flat level, so its own timing
-# is the flat timing.
+# project's own scripts follow. The block is one flat level, so its own
+# timing is the flat timing. The ECO levels below add their own steps.
 SIGNOFF_DIR  := $(BUILD)/signoff/dcr
-SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := signoff-build signoff-sources signoff-run signoff-scan rate-switch reset-x clock-report check-floorplan
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS := dcr
+SIGNOFF_STEPS_dcr := signoff-build signoff-sources signoff-run signoff-scan rate-switch reset-x clock-report \
+  check-floorplan
+STEP_DIR := $(BUILD)/signoff-steps
 
-.PHONY: power-sources signoff-build signoff-sources signoff-run signoff-scan
+.PHONY: power-sources signoff-build signoff-sources signoff-run signoff-scan signoff-steps
+
+# Each level's first step builds it from the level before, and its other
+# steps check it, so a level's checks run beside the next level's build.
+# Every step runs even after a failure, each into its own log, and the run
+# ends with a count.
+define signoff_step
+$(STEP_DIR)/$(1)/$(2).done: $(3)
+	@mkdir -p $(STEP_DIR)/$(1)
+	@echo "$(1): $(2) started"
+	@if $$(MAKE) --no-print-directory $(2) > $(STEP_DIR)/$(1)/$(2).log 2>&1; then \
+	  echo passed > $(STEP_DIR)/$(1)/$(2).status; echo "$(1): $(2) passed"; \
+	else \
+	  echo failed > $(STEP_DIR)/$(1)/$(2).status; echo "$(1): $(2) FAILED, see $(STEP_DIR)/$(1)/$(2).log"; \
+	fi
+	@touch $$@
+endef
+
+level_build = $(STEP_DIR)/$(1)/$(firstword $(SIGNOFF_STEPS_$(1))).done
 
 signoff:
+	@rm -rf $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) signoff-steps
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "$$step: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "$$step: FAILED"; \
-	  fi; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  for status in $(STEP_DIR)/$$level/*.status; do \
+	    step=$$(basename $$status .status); \
+	    if grep -q '^passed$$' $$status; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$$level: $$step FAILED"; fi; \
+	  done; \
+	  grep -h '^SIGNOFF ' $(STEP_DIR)/$$level/*.log || true; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	expected=$$(echo $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level))) | wc -w); \
+	echo "$$passed passed, $$failed failed, of $$expected steps"; \
+	test $$failed -eq 0 -a $$passed -eq $$expected
 
 signoff-build:
 	$(MAKE) --no-print-directory synth
@@ -406,3 +430,12 @@ include eco1.mk
 include spare.mk
 include meco1.mk
 include handoff.mk
+
+# The levels in order, each built from the one before it.
+$(foreach level,$(SIGNOFF_LEVELS),\
+  $(eval $(call signoff_step,$(level),$(firstword $(SIGNOFF_STEPS_$(level))),\
+    $(if $(SIGNOFF_AFTER_$(level)),$(call level_build,$(SIGNOFF_AFTER_$(level))))))\
+  $(foreach step,$(wordlist 2,99,$(SIGNOFF_STEPS_$(level))),\
+    $(eval $(call signoff_step,$(level),$(step),$(call level_build,$(level))))))
+
+signoff-steps: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level):%=$(STEP_DIR)/$(level)/%.done))

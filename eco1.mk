@@ -171,7 +171,9 @@ eco1-signoff-run:
 
 # make signoff runs the ECO level after the released one, from the build
 # that the released steps leave.
-SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
+SIGNOFF_LEVELS += eco1
+SIGNOFF_STEPS_eco1 := $(ECO_SIGNOFF_STEPS)
+SIGNOFF_AFTER_eco1 := dcr
 
 # CONTINUOUS INTEGRATION
 # The function checks of the ECO level and the counter simulation run on the

@@ -4,10 +4,18 @@
 # first.
 
 # RELEASE
-# The package is release 1.2's, the block after its first ECO, unless
-# RELEASE=1.1 asks for the block as it was released before that.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+# The package is release 1.3's, the block with spare cells after its first
+# metal-only change, unless RELEASE=1.2 or 1.1 asks for an earlier one.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
+HANDOFF_LEVEL := dcr_meco1
+HANDOFF_FINAL := $(MECO)/final
+HANDOFF_DB := $(MECO)/dcr.odb
+HANDOFF_VIEW_DIR := $(MECO)/views
+HANDOFF_GDS := $(MECO_GDS)
+HANDOFF_GDS_STEP := make meco1-gds
+HANDOFF_VIEWS_STEP := make meco1-views
+else ifeq ($(RELEASE),1.2)
 HANDOFF_LEVEL := dcr_eco1
 HANDOFF_FINAL := $(ECO)/final
 HANDOFF_DB := $(ECO)/dcr.odb
@@ -24,7 +32,7 @@ HANDOFF_GDS := $(GDS)
 HANDOFF_GDS_STEP := make gds
 HANDOFF_VIEWS_STEP := make views
 else
-$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := full half shift

@@ -179,7 +179,9 @@ meco1-build:
 meco1-signoff-run:
 	signoff run signoff/dcr_meco1.toml -j $(SIGNOFF_JOBS) --out $(MECO_SIGNOFF_DIR)
 
-SIGNOFF_STEPS += $(MECO_SIGNOFF_STEPS)
+SIGNOFF_LEVELS += meco1
+SIGNOFF_STEPS_meco1 := $(MECO_SIGNOFF_STEPS)
+SIGNOFF_AFTER_meco1 := spare
 
 # CONTINUOUS INTEGRATION
 ci-meco1:

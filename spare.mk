@@ -133,4 +133,6 @@ spare-build:
 spare-signoff-run:
 	signoff run signoff/dcr_spare.toml -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_DIR)
 
-SIGNOFF_STEPS += $(SPARE_SIGNOFF_STEPS)
+SIGNOFF_LEVELS += spare
+SIGNOFF_STEPS_spare := $(SPARE_SIGNOFF_STEPS)
+SIGNOFF_AFTER_spare := eco1
