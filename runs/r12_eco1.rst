@@ -46,6 +46,13 @@ changed pins, 709 nets to route with the new ones. No diode was left on a
 dead net. The configuration's goals allow as much again for repair: 892
 cells added and 1,418 nets routed again at most, and no start cell moved.
 
+Note that these goals were committed after the stage had run, at twice the
+plan's figures. The stage added 823 cells and the sign-off counted 1,309
+nets rerouted, so against the plan's prediction (446 cells, 709 nets) the
+cells were missed by 85 % and the nets by 85 %, and the padded goals hid
+that miss. The levels of release 1.3 commit the prediction and the goals
+before their stage's first run (runs 14 and 15).
+
 The stage
 ---------
 

@@ -52,15 +52,47 @@ proc draw_spares {} {
   set die [$block getDieArea]
   set x [expr {[ord::dbu_to_microns [$die xMin]] + 20}]
   set y [expr {[ord::dbu_to_microns [$die yMax]] - 20}]
+  if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) eq "used"} {
+    set box [[lindex [dict get $groups used] 0] getBBox]
+    set x [expr {[ord::dbu_to_microns [$box xMin]] - 55}]
+    set y [expr {[ord::dbu_to_microns [$box yMax]] + 55}]
+  }
   dict for {group insts} $groups {
     lassign [dict get $colours $group] number colour text
     gui::add_label $x $y "\u25a0" "top left" $colour 14
     gui::add_label [expr {$x + 30}] $y "$text  [llength $insts]" "top left" white 14
     set y [expr {$y - 40}]
   }
-  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
-  save_image -width 1600 $::env(IMAGE_PNG)
+  # The used spares' surroundings, with the nets on their pins, or the
+  # whole block.
+  if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) eq "used" && [llength [dict get $groups used]]} {
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach inst [dict get $groups used] {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
+      set y0 [expr {min($y0, [ord::dbu_to_microns [$box yMin]])}]
+      set x1 [expr {max($x1, [ord::dbu_to_microns [$box xMax]])}]
+      set y1 [expr {max($y1, [ord::dbu_to_microns [$box yMax]])}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          gui::highlight_net [$net getName] 1
+        }
+      }
+    }
+    set margin 60.0
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Signal" visible true
+    save_image -width 1600 -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]] $::env(IMAGE_PNG)
+  } else {
+    gui::set_display_controls "Nets/*" visible false
+    save_image -width 1600 $::env(IMAGE_PNG)
+  }
 }
 gui::show draw_spares false
