@@ -27,3 +27,17 @@ dcr_eco1,setup_slack_ns,0.856359
 dcr_eco1,synth_cells,40000
 dcr_eco1,timed_endpoints,39386
 dcr_eco1,wire_length_um,3.18976e+06
+dcr_spare,bench_refresh_dsp_cycles,5602
+dcr_spare,cell_area_um2,524268
+dcr_spare,core_area_um2,5.80851e+06
+dcr_spare,die_area_um2,5.91026e+06
+dcr_spare,excepted_endpoints,920
+dcr_spare,exceptions,18
+dcr_spare,hold_slack_ns,0.051222
+dcr_spare,max_delays_ns,10
+dcr_spare,period_ns,12.5
+dcr_spare,power_mw,99.1253
+dcr_spare,setup_slack_ns,0.856359
+dcr_spare,synth_cells,40000
+dcr_spare,timed_endpoints,39386
+dcr_spare,wire_length_um,3.20102e+06

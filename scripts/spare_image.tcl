@@ -41,8 +41,8 @@ if {![llength [dict get $groups grid]]} {
 # PICTURE
 proc draw_spares {} {
   global groups block
-  set colours {grid {0 "#00ff00" "spare cells of the grid"} sets {7 "#00ffff" "spare sets beside u_regs"}
-    used {1 "#ff00ff" "spare cells in use"} registers {4 "#ff0000" "u_regs registers"}}
+  set colours {grid {0 "#00ff00" "spare cells of the grid"} sets {7 "#0000ff" "spare sets beside u_regs"}
+    used {1 "#ffff00" "spare cells in use, with their nets"} registers {4 "#ff0000" "u_regs registers"}}
   dict for {group insts} $groups {
     lassign [dict get $colours $group] number colour text
     foreach inst $insts {
@@ -52,16 +52,19 @@ proc draw_spares {} {
   set die [$block getDieArea]
   set x [expr {[ord::dbu_to_microns [$die xMin]] + 20}]
   set y [expr {[ord::dbu_to_microns [$die yMax]] - 20}]
+  set step 40
+  set size 14
   if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) eq "used"} {
     set box [[lindex [dict get $groups used] 0] getBBox]
     set x [expr {[ord::dbu_to_microns [$box xMin]] - 55}]
     set y [expr {[ord::dbu_to_microns [$box yMax]] + 55}]
+    set step 6
   }
   dict for {group insts} $groups {
     lassign [dict get $colours $group] number colour text
-    gui::add_label $x $y "\u25a0" "top left" $colour 14
-    gui::add_label [expr {$x + 30}] $y "$text  [llength $insts]" "top left" white 14
-    set y [expr {$y - 40}]
+    gui::add_label $x $y "\u25a0" "top left" $colour $size
+    gui::add_label [expr {$x + $step * 0.75}] $y "$text  [llength $insts]" "top left" white $size
+    set y [expr {$y - $step}]
   }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
@@ -87,7 +90,7 @@ proc draw_spares {} {
     }
     set margin 60.0
     gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Layers/*" visible false
     save_image -width 1600 -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]] $::env(IMAGE_PNG)
   } else {
