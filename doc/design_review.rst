@@ -267,3 +267,153 @@ loaded codes 6 and 7 only return to ``IDLE``; and the payload crossing, since
 ``req_addr`` and ``req_write`` are read at the exit of ``ANSWER`` while the
 acknowledge still holds them. The change uses the two free codes of the
 3-bit state and the held ``rsp_rdata``, and adds no register.
+
+Review of the spare cells and revision 0x03
+-------------------------------------------
+
+Release 1.3 adds clusters of spare gates to release 1.2's routed block (level
+``dcr_spare``) and makes revision 0x03, ``STATUS.count_full`` and ``ID``
+0x4443_5203, as a metal-only change on it (level ``dcr_meco1``). The plan
+was reviewed twice. A first review of its outline, before anything was
+built, found five serious faults, which the plan then fixed. A second
+review, independent of the design, read the specification, the register
+file of revision 0x02 with the 0x03 patch, *Wincanton-DCR spare cells*, the
+spare stage and its check, the first ECO's stage and record, and the sign-off
+command's notes on frozen items and ECOs. It ran a cycle-by-cycle testbench
+of the register file with the 0x03 patch and three mutants of it, a search of
+the spare level's routed netlist for nets by function, static timing of that
+netlist at the slow corner without derates, a net-by-net comparison of the
+wiring of two DEFs, and the spare check on two altered DEFs. Everything else
+was reasoned. No gate-level simulation, equivalence check or routing was
+part of either review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Outline review: a spare flop with its clock tied is an unclocked
+       register to timing, an added flop to the frozen clock tree and a plain
+       flop to the floorplan check's scan test.
+     - serious
+     - No flop in the mix. A later change that needs state costs base
+       layers, as *Wincanton-DCR spare cells* states.
+     - ``dcr_spare`` sign-off with no ``except`` for the clock tree; the
+       floorplan check on its routed DEF; the spare check's flop item, seen
+       to fail on a planted spare flop (``make spare-check-faults``)
+   * - Outline review: a difference named against revision 0x02's synthesis
+       wires a routed pin to an unrelated gate, since the routed block holds
+       release 1.1's names, the first ECO's cells and repair buffers.
+     - serious
+     - ``scripts/meco_plan.py`` compares the spare level's routed netlist
+       with the 0x03 synthesis, registers by name, and finds reused nets by
+       function with a SAT proof of each.
+     - ``equiv`` and ``rtl`` at ``dcr_meco1``; the plan's own proof of the
+       edited netlist; the bench's ``ID`` and ``STATUS`` cases
+   * - Outline review: too few gates near the counters, and a long
+       ``count_full`` net from a small spare that cannot be resized.
+     - serious
+     - 0x02's all-ones tests are reused where the routed block has them;
+       two extra sets of the mix with strong NAND and NOR gates at each
+       register group; each touched net's wire, slew and slack predicted
+       before routing.
+     - slack and the slew, capacitance and fanout items at ``dcr_meco1``,
+       beside the predictions in run 15
+   * - Outline review: no way to mend an antenna, since a metal-only change
+       cannot insert a diode.
+     - serious
+     - Two diodes in every cluster, taken by the stage off their tie for a
+       failing net, and layer changes by the router.
+     - antenna check and ``base_layers`` at ``dcr_meco1``; the spare check
+       passes a diode in use (planted case ``diode_in_use``)
+   * - Outline review: the router also moves neighbours and clock trunks, so
+       a goal from the touched nets alone is exceeded and a padded one hides
+       the miss.
+     - serious
+     - Goals from the plan, committed before each stage's first run, and a
+       miss reported as a miss; the clock report on both levels.
+     - goals check and clock report at ``dcr_spare`` and ``dcr_meco1``
+   * - The plan assumed that ``count_full`` must cross the 1.2 mm between
+       the register groups through a strong buffer. The routed block
+       already has every input of the change within about 150 um of
+       ``rsp_rdata[5]``, the all-ones test of ``overruns_r`` included.
+     - serious
+     - The change uses six spares of cluster ``g1a`` and no buffer. The
+       long-wire rule now measures from the nearest pin of a reused net,
+       not from its driver.
+     - run 15 (plan, predicted and routed wire of each net)
+   * - The first ECO's ripple (1.152 nets rerouted for each net routed) does
+       not hold: the first spare block, legalized by the detailed placer,
+       had 465 nets rerouted against the goal of 337.
+     - serious
+     - Cause: the new pins sat under met1 wires, and the router moved 173
+       neighbouring nets, 11 clock leaves among them. Each spare now goes to
+       free sites whose signal pins no met1 wire or via pad crosses
+       (``scripts/spare_place.py``); the goal stays as committed.
+     - goals check at ``dcr_spare`` (run 14)
+   * - The change sits on the SMPCLK sinks with the least insertion margin
+       (3.318 ns against 3.5 at ``u_regs.drops[14]``), and earlier stages
+       rerouted clock leaves there.
+     - serious
+     - No clock net is touched by either stage; the clock report is run on
+       both levels.
+     - clock report at ``dcr_spare`` and ``dcr_meco1`` (runs 14 and 15)
+   * - The spare check failed a spare diode used to mend an antenna and
+       passed a used spare with a floating input.
+     - serious
+     - A diode on a signal net counts as in use; every input of a used
+       spare must be on a signal net or its own tie.
+     - ``make spare-check-faults`` (cases ``used_floating`` and
+       ``diode_in_use``)
+   * - No bench or document for revision 0x03 existed when the review ran.
+     - serious
+     - Bench, counter-simulation and reset-simulation patches in
+       ``eco/meco1``; *Wincanton-DCR interface* gives 0x03.
+     - ``make meco1-counters``, the sign-off bench at ``dcr_meco1``,
+       ``make meco1-reset-x``
+   * - A ``STATUS`` read racing a count to 0xFFFF returns the bit as it was
+       when the answer was formed, so it can read 0 once.
+     - minor
+     - A 1 is never stale, since only a count read lowers a count. Stated in
+       *Error counters*.
+     - counter simulation, section *STATUS between count reads*
+   * - The load of bit 5 must include the ``IDLE`` term, or ``rsp_rdata``
+       changes while the acknowledge is high.
+     - minor
+     - The reused load nets carry the term; the plan proves the edited
+       function.
+     - ``equiv`` at ``dcr_meco1``; the counter simulation's assertion that
+       ``rsp_rdata`` holds from the acknowledge to the clear
+   * - Slew and length of each new net were not predicted.
+     - minor
+     - ``make meco1-plan`` predicts them on placement parasitics.
+     - run 15
+   * - dont_touch could be set again on the used spares.
+     - minor
+     - Not taken: the change lifts it on the used spares alone, and a later
+       stage that resized one would fail ``base_layers`` anyway.
+     - ``base_layers`` at ``dcr_meco1``
+   * - met5 and via4 should be held by the frozen table, and the record
+       should name the masks that change.
+     - minor
+     - ``layers = ["met5", "via4"]`` in ``dcr_meco1``'s frozen table; run 15
+       names the masks.
+     - frozen check at ``dcr_meco1``
+   * - The mix cannot make a new state bit or a delayed strobe, so a
+       sequencer fix of that kind costs base layers.
+     - minor
+     - Stated in *Wincanton-DCR spare cells*.
+     - none (a limit of the plan)
+
+Cases worked that held in the review's testbench: each count reaching 0xFFFF
+alone and all three together; ``DROPS`` cleared while ``overruns_m`` is full
+and ``OVERRUNS`` cleared while ``drops`` is full (bit 5 stays high); an event
+in the clear cycle at 0xFFFF and at 0xFFFE; a count reaching 0xFFFF between
+the answer and the clear; ``presetn`` during a read of ``OVERRUNS`` (no
+clear, bit 5 stays high); ``smp_rst_n`` with every count full (bit 5 falls);
+and 400 random accesses with the counts near 0xFFFF. Reasoned only: the
+test-mode reset bypass, which acts in the clock generator; scan, since the
+new logic feeds only the D pins of scan flops whose chains are unchanged.

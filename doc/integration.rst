@@ -10,18 +10,23 @@ within the 3.5 ns insertion limit at every corner, with 3.314 ns on SMPCLK and
 3.349 ns on DSPCLK at the slow corner. No item stays open. These notes give
 what the chip must provide and what it can expect at the block's edge.
 
-Two releases of the block exist. Release 1.1 (commit b2b13c6) carries
+Three releases of the block exist. Release 1.1 (commit b2b13c6) carries
 revision 0x01 of the register file. Release 1.2 carries revision 0x02, in
 which ``OVERRUNS`` and ``DROPS`` stop at 0xFFFF and a read clears the counts
 that it returned (*Wincanton-DCR interface*, section *Error counters*). It
 was made as an ECO on release 1.1's routed block: the outline, the pins, the
 macros, the place of every cell of release 1.1 and the clock tree are
 unchanged, 823 cells were added beside the register file's registers and 151
-removed (``runs/r12_eco1.rst``). Port timing, clock insertion and power are
-within a few picoseconds and 0.05 mW of the figures below, which are release
-1.1's. Only ``ID`` tells the two apart from outside, so software that reads
-the counters must check it. ``make handoff`` delivers release 1.2, and
-``make handoff RELEASE=1.1`` release 1.1.
+removed (``runs/r12_eco1.rst``). Release 1.3 carries revision 0x03, which
+adds ``STATUS.count_full`` (bit 5). Its base layers are release 1.2's block
+with 146 clusters of spare gates in free sites (*Wincanton-DCR spare cells*,
+``runs/r14_spare.rst``), and revision 0x03 is a metal-only change on them
+that reconnects six spares (``runs/r15_meco1.rst``). Port timing, clock
+insertion and power of every release are within a few picoseconds and
+0.05 mW of the figures below, which are release 1.1's. Only ``ID`` tells
+the releases apart from outside, so software that reads the counters must
+check it. ``make handoff`` delivers release 1.3, and ``make handoff
+RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one.
 
 Release 1.0 (run 09) missed that limit at the slow corner.
 ``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds
@@ -378,7 +383,8 @@ At power-up:
    from 1 ns after the assertion on.
 3. Release both.
 4. Read ``ID`` until it returns the revision's value (0x4443_5201 for
-   release 1.1, 0x4443_5202 for release 1.2) without ``pslverr``. Until the
+   release 1.1, 0x4443_5202 for release 1.2, 0x4443_5203 for release 1.3)
+   without ``pslverr``. Until the
    DSPCLK reset has been released every access ends at once with ``pslverr``
    and changes nothing.
 5. Load the twiddle table, which has no reset value and is written only over

@@ -270,6 +270,84 @@ catches all nine and the sign-off bench the first five. The mutant draws
 tried at this level (the sign-off's and one with another seed) put no mutant
 into the new counter logic.
 
+Revision 0x03, STATUS.count_full
+--------------------------------
+
+Release 1.3 is verified on a copy with the patches of ``eco/`` and then of
+``eco/meco1/`` applied (``make meco1-src``, under ``build/meco1/src``). Every
+run and check of revision 0x02 stays. The sign-off bench expects ``ID``
+0x4443_5203 and reads ``STATUS`` through one task that requires
+``count_full`` to be 0, since no case has the windows to fill a count (each
+event costs at least 2,048 words). It reads ``STATUS`` after every reset and
+checks ``count_full`` against the counts that the next ``OVERRUNS`` and
+``DROPS`` reads imply; in the ``overrun`` run it reads ``STATUS`` before
+every ``OVERRUNS`` read, and in ``backpressure`` twice before the first
+``DROPS`` read, and the counts must still come back whole.
+
+The counter simulation checks every ``STATUS`` answer against its model of
+the counts, cycle by cycle, and adds a section for ``count_full``: each
+count filling alone, each pair together, a clear of one count while another
+stays full, an event at the answer's own SMPCLK edge and one edge before it,
+an event in the clear cycle of ``DROPS`` and of ``OVERRUNS``, ``presetn``
+(the bit stays high) and ``smp_rst_n`` (the bit and the counts fall), and
+``STATUS`` read twice with the count still 0xFFFF afterwards. A second
+section reads ``STATUS`` 225 times between count reads under random events,
+and every event must still be returned once. An assertion requires
+``rsp_rdata`` to hold from the rise of the acknowledge until the clear state;
+it was checked at 19,377 acknowledges and fails on the planted change in
+``tests/faults/regs_rsp_rdata_unheld.patch`` (``make
+meco1-counters-faults``, run in ``make signoff``). The reset simulation
+requires ``STATUS`` bit 5 known and 0 after reset and ``ID`` 0x4443_5203.
+
+All three fail on the RTL of revision 0x02 (the counter simulation with 96
+missed checks, 26 of them on ``count_full``; the sign-off bench in
+``smp_reset``, ``p_reset`` and ``regs``; the reset simulation on ``ID``).
+Seven more faults were planted in the patched register file, one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - counter simulation
+     - sign-off bench
+     - reset simulation
+   * - ``DROPS`` left out of ``count_full``
+     - fails
+     - passes
+     - not run
+   * - ``count_full`` from the next count, a cycle early
+     - fails
+     - passes
+     - not run
+   * - ``count_full`` registered, a cycle late
+     - fails
+     - passes
+     - not run
+   * - ``count_full`` from the masked all-ones tests of the clear
+     - passes
+     - passes
+     - not run
+   * - a ``STATUS`` read clears the counts
+     - fails
+     - fails
+     - not run
+   * - ``count_full`` inverted
+     - fails
+     - fails
+     - fails
+   * - ``count_full`` from a register without reset
+     - fails
+     - passes
+     - fails
+
+The masked form differs from the RTL only in the clear cycle, in which no
+``STATUS`` answer is formed, so it is taken to be equal at the ports; that is
+reasoned, not proved. Only the counter simulation fills a count, so a mutant
+that the sign-off check draws in this logic can survive the sign-off bench.
+The ``regs`` run's test-mode refusal check now starts its transfer at a
+PCLK fall; at some clock phases the extra ``STATUS`` reads had moved it so
+that ``penable`` rose in the setup cycle.
+
 Coverage
 --------
 

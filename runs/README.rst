@@ -105,10 +105,30 @@ standard-cell area without macros.
      - as run 12
      - router 0; KLayout 0
      - 507,644
+   * - ``r14_spare``
+     - spare cells on run 12's routed block, GDS, whole sign-off of
+       ``dcr_spare``, recorded
+     - +0.856 / +1.958 sign-off
+     - 0 / 0
+     - +0.051 sign-off
+     - not run (incremental route of 292 tie nets)
+     - router 0; KLayout 0
+     - 524,268 (16,623 of spares)
+   * - ``r15_meco1``
+     - metal-only change on run 14's block, GDS, whole sign-off of
+       ``dcr_meco1``, recorded
+     - +0.856 / +1.527 sign-off
+     - 0 / 0
+     - +0.051 sign-off
+     - not run (incremental route of 16 nets)
+     - router 0; KLayout 0
+     - 524,268
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
 by unit. The routed block of run 11 is in ``routed.png`` and its clock tree
 in ``clock.png``. ``eco1.png`` shows the cells that the ECO of run 12 added
 and the registers whose logic it replaced. ``r03_mutants`` and
-``r07_mutants`` record the function sign-off's mutant runs.
+``r07_mutants`` record the function sign-off's mutant runs. ``spare.png``
+shows the spare clusters of run 14 on the routed block, and ``meco1.png``
+the six spares that run 15 uses, with their nets.

@@ -80,3 +80,145 @@ every mode and corner: setup 2.10 ns (``rsp_rdata[0]``) and 2.25 ns
 Goals, committed with this plan before the stage's first run: cells added,
 removed, moved and resized 0; nets rerouted at most 19, the 16 touched nets
 times the first ECO's ripple of 1.152.
+
+The stage
+---------
+
+``flow/meco1.tcl`` read ``dcr_spare``'s routed database, applied the patch
+(``build/meco1/patch.tcl``): dont_touch lifted on the six spares and no other
+cell, each used input moved off its tie, six new nets, two D pins moved. It
+removed the wires of the 16 touched nets and routed them again on met1 to
+met4 with fill in place; the router started from one violation and cleared
+it. No antenna failed, so no spare diode was taken. The stage compares every
+cell's master, place and orientation with the start and found none changed.
+
+::
+
+   router_violations 0
+   antenna_violations 0
+   openroad_antenna_pins 0
+   cells_changed 0
+   spares_used 6
+   spare_diodes_used 0
+   spares_dont_touch 2476
+   nets_rerouted 16
+
+Sign-off of the level in the tree (``signoff run signoff/dcr_meco1.toml
+--record``): ``SIGNOFF PASS dcr_meco1: 30 passed``. The equivalence check
+proves all 5,958 registers' next states, 99 outputs and 468 macro inputs
+equal to the 0x03 synthesis; the RTL check leaves 713 of 18,437 points to
+random runs, as at the other levels.
+
+::
+
+   PASS  frozen       7 of 7 items passed
+         base_layers 0 changes, pins 0 changes, pin_order 0 changes,
+         outline 0 changes, clock_tree 0 changes,
+         layer/met5 0 changes, layer/via4 0 changes
+   PASS  goals        8 of 8 items passed
+         cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0
+         (at most 0 each), nets_rerouted 17 (at most 19)
+
+The 17 nets rerouted are the 16 touched nets and one neighbour
+(``_01374_``). Base layers, met5 and via4 are unchanged, so the masks that
+change are those of the signal wiring and its cuts: mcon, met1, via, met2,
+via2, met3, via3 and met4.
+
+Timing before and after
+-----------------------
+
+Sign-off slack in ns, ``dcr_spare`` against ``dcr_meco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ss
+     - setup tt
+     - setup ff
+     - hold ss
+     - hold tt
+     - hold ff
+   * - full
+     - 0.856 / 0.856
+     - 3.275 / 3.275
+     - 4.134 / 4.134
+     - 0.341 / 0.341
+     - 0.181 / 0.181
+     - 0.107 / 0.107
+   * - half
+     - 1.958 / **1.527**
+     - 3.825 / 3.823
+     - 4.424 / 4.422
+     - 0.341 / 0.341
+     - 0.181 / 0.181
+     - 0.107 / 0.107
+   * - shift
+     - 14.446 / 14.376
+     - 16.305 / 16.305
+     - 17.066 / 17.065
+     - 0.309 / 0.309
+     - 0.129 / 0.129
+     - 0.051 / 0.051
+
+The path from ``u_apb.req_addr[6]`` through the ``ID`` decode
+(``net8018``) and the new NAND into ``rsp_rdata[0]`` is now the worst of half
+mode, +1.526 ns under the 10 ns limit of the PCLK to SMPCLK payload
+crossing. The plan predicted 2.10 ns at that pin on placement parasitics
+without derates, so it missed by 0.57 ns; the prediction also did not
+name the half-mode crossing as the binding path. The change still meets
+every limit. Power is 99.12 mW, IR drop 0.231 %.
+
+Five worst paths of each mode (sign-off, slow corner for setup, every corner
+for hold), slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup
+     - hold
+   * - full
+     - 0.856 ``u_correct.u_rotate`` stage 13 to 14; 0.903 and 0.976
+       ``u_fft.corr_zq[16]`` to ``u_correct.split_v``; 0.964 butterfly
+       ``xc_low_3[15]`` to ``wdata1[15]``; 0.966 ``u_correct.split_p[2]`` to
+       ``product_cp[32]``
+     - 0.107 ``res_ready`` to ``u_results.beat[0]``; 0.108, 0.108, 0.110,
+       0.110 ``u_fft.u_engine_r.last_delay`` to ``u_correct``
+   * - half
+     - 1.526 ``u_apb.req_addr[6]`` to ``u_regs.rsp_rdata[0]``; 1.960
+       ``req_addr[5]`` to ``rsp_rdata[28]``; 1.966 ``u_capture.dig_q[14]``
+       to ``lane[0].envelope[12]``; 2.020 and 2.022 ``u_regs.cfg_period[0]``
+       to ``u_capture.lane[1].start``
+     - as full
+   * - shift
+     - 14.376 ``u_history.u_macro`` to ``u_regs.rsp_rdata[0]``; 14.446,
+       14.487, 14.489 ``u_bank_r0.u_macro`` to ``u_fft.corr_zk``; 14.456
+       ``u_history.u_macro`` to ``u_regs.rsp_rdata[15]``
+     - 0.051 ``scan_in[0]`` to ``u_fit.rec_number[13]``; 0.073
+       ``pwdata[14]``, 0.088 ``paddr[7]``, 0.089 ``paddr[9]``, 0.092
+       ``pwdata[9]`` to ``u_apb``
+
+Clock insertion and skew
+------------------------
+
+``make meco1-clock-report`` at the slow corner: SMPCLK insertion 3.318 ns at
+``u_regs.drops[14]``, DSPCLK 3.349 ns (full) and 3.329 ns (half), skew 0.089
+ns on SMPCLK and 0.155 ns on DSPCLK, 0.122 / 0.143 ns at the crossings,
+against 3.5 and 0.6 ns. No clock net was rerouted.
+
+Own scripts
+-----------
+
+The spare check on the routed DEF passes and lists the six spares in use.
+The scan shift simulation passes through all 16 chains, the floorplan check
+has 0 failures, and the counter simulation, the reset simulation and the
+rate-switch simulation pass on the 0x03 copy; the counter simulation fails
+on the planted ``rsp_rdata`` fault at the answer-held assertion.
+
+Picture
+-------
+
+``runs/meco1.png`` (``make meco1-image``): the six spares in use and their
+nets in yellow, the other spares of the sets beside ``u_regs`` in blue and
+``u_regs``' registers in red, around cluster ``g1a``.

@@ -27,6 +27,20 @@ dcr_eco1,setup_slack_ns,0.856359
 dcr_eco1,synth_cells,40000
 dcr_eco1,timed_endpoints,39386
 dcr_eco1,wire_length_um,3.18976e+06
+dcr_meco1,bench_refresh_dsp_cycles,5602
+dcr_meco1,cell_area_um2,524268
+dcr_meco1,core_area_um2,5.80851e+06
+dcr_meco1,die_area_um2,5.91026e+06
+dcr_meco1,excepted_endpoints,920
+dcr_meco1,exceptions,18
+dcr_meco1,hold_slack_ns,0.051222
+dcr_meco1,max_delays_ns,10
+dcr_meco1,period_ns,12.5
+dcr_meco1,power_mw,99.1235
+dcr_meco1,setup_slack_ns,0.856359
+dcr_meco1,synth_cells,39926
+dcr_meco1,timed_endpoints,39386
+dcr_meco1,wire_length_um,3.20157e+06
 dcr_spare,bench_refresh_dsp_cycles,5602
 dcr_spare,cell_area_um2,524268
 dcr_spare,core_area_um2,5.80851e+06

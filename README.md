@@ -10,6 +10,34 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ![routed block](runs/routed.png)
 
+## Release 1.3
+
+Release 1.3 carries revision 0x03 of the register file: `STATUS` bit 5,
+`count_full`, is high while either half of `OVERRUNS` or `DROPS` stands at
+0xFFFF, so software that logs the counts sees a stopped count without the
+read that would clear it, and `ID` reads 0x4443_5203 (`doc/interface.rst`).
+It is built in two levels on release 1.2's routed block:
+
+- `dcr_spare`, the database whose base layers go to tape-out: 146 clusters
+  of 17 spare gates, ties and diodes (2,482 cells, 3.27% of the logic area,
+  no flop) in free sites whose pins no met1 wire crosses, at most 134 um
+  from any logic cell, with extra sets beside both groups of the register
+  file's registers (`doc/spares.rst`, `runs/r14_spare.rst`, picture
+  `runs/spare.png`). No start cell moved and no wire of release 1.2 changed.
+- `dcr_meco1`, revision 0x03 as a metal-only change: the patch is computed
+  against `dcr_spare`'s routed netlist, reuses nets that already compute the
+  all-ones tests and the read decode, and reconnects six spares of one
+  cluster (`eco/meco1/`, `runs/r15_meco1.rst`, picture `runs/meco1.png`).
+  No cell was added, removed, moved or resized, base layers, met5 and via4
+  are unchanged, and 17 nets were routed again.
+
+The sign-off command gives `SIGNOFF PASS` at `dcr_spare` and `dcr_meco1` in
+the tree (30 checks each, with the frozen checks and the goals, which were
+committed before each stage's build in the tree; the spare stage had two
+trial runs before its plan was committed, as run 14 says). Release 1.3 counts as signed off only once a clean
+clone's `make signoff` passes every step at all four levels; that run is
+not yet recorded.
+
 ## Release 1.2
 
 Release 1.2 carries revision 0x02 of the register file: `OVERRUNS` and
@@ -53,29 +81,33 @@ commit.
 
 ## Targets and results
 
-Release 1.1's figures come from run 11, the sign-off of commit b2b13c6, and
-release 1.2's from run 12, the sign-off of level `dcr_eco1` in the tree
+Release 1.1's figures come from run 11, the sign-off of commit b2b13c6,
+release 1.2's from run 12, the sign-off of level `dcr_eco1`, and release
+1.3's from run 15, the sign-off of level `dcr_meco1` in the tree
 (`runs/README.rst`), unless another run is named.
 
-| target (the specification's) | release 1.1 | release 1.2 | source |
-| --- | --- | --- | --- |
-| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | bench |
-| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | bench runs `offset*` |
-| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | sign-off |
-| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | sign-off |
-| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the flow's own timing |
-| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | clock report |
-| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | clock report |
-| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | floorplan check |
-| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | sign-off |
-| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | sign-off |
-| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | rate-switch simulation |
+| target (the specification's) | release 1.1 | release 1.2 | release 1.3 | source |
+| --- | --- | --- | --- | --- |
+| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | the same | bench |
+| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | the same | bench runs `offset*` |
+| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | +0.856, +1.527, +14.376 ns | sign-off |
+| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | +0.051 ns; +0.107 ns | sign-off |
+| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the same | the flow's own timing |
+| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | 3.318 and 3.349 ns at the slow corner | clock report |
+| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | 0.155 and 0.143 ns | clock report |
+| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | the same floorplan | floorplan check |
+| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | the same, met5 and via4 unchanged by the change | sign-off |
+| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | 0.231% worst | sign-off |
+| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | the same on revision 0x03 | rate-switch simulation |
 
-Power on the full-rate workload is 99.08 mW (release 1.1) and 99.12 mW
-(release 1.2) at tt_025C_1v80, 72.9 mW of it in the SRAMs (typical views, so
-an estimate). Clock pins see at most 0.118 ns (0.121 ns) of slew at the
-typical corner. Coverage is 99.7% of lines and 99.6% of branches at both
-levels; mutants 28 of 30 and 20 of 20 are caught at both.
+Power on the full-rate workload is 99.08 mW (release 1.1), 99.12 mW
+(release 1.2) and 99.12 mW (release 1.3) at tt_025C_1v80, 72.9 mW of it in
+the SRAMs (typical views, so an estimate). Clock pins see at most 0.118 ns
+(0.121 ns) of slew at the typical corner. Coverage is 99.7% of lines and
+99.6% of branches at every level; mutants 28 of 30 and 20 of 20 are caught
+at every level. Release 1.3's half-mode setup slack fell from +1.958 to
++1.527 ns because the new `ID` term lies on the payload crossing into
+`rsp_rdata[0]` (run 15).
 
 ## What is closed and what is open
 
@@ -89,8 +121,12 @@ the block's own timing). Equivalence, crossings, timing in every mode and
 corner, clock insertion and skew, electrical limits, antennas, power, IR
 drop, DRC and LVS pass. For release 1.2 the ECO stage, its frozen check and
 its goals, the equivalence of the edited netlist with the patched synthesis
-and RTL, the extended bench and the counter simulation pass as well. Nothing
-is open.
+and RTL, the extended bench and the counter simulation pass as well. For
+release 1.3 the spare stage and the metal-only stage, their frozen checks
+and goals, the spare check and its planted faults, the equivalence of the
+reconnected netlist with revision 0x03's synthesis and RTL, the bench with
+the 0x03 cases, and the counter simulation with its answer-held assertion
+pass. Nothing is open.
 
 Known weaknesses:
 
@@ -109,8 +145,9 @@ Known weaknesses:
   them equal. The ECO's path into `overruns_r` now lies among the five
   worst of half mode (+2.036 ns).
 - The clear relies on `rsp_rdata` still holding the answer when the clear
-  state comes, which holds because nothing else writes it in between. No
-  check would notice a later change of the state machine that broke this.
+  state comes. From revision 0x03 on the counter simulation asserts it and
+  fails on a planted change (`tests/faults/regs_rsp_rdata_unheld.patch`),
+  but the sign-off bench sees such a change only through wrong counts.
   Four planted faults of the counter logic (the `p_live` test of the clear
   state dropped, the event of the clear cycle dropped, `DROPS` wrapping, a
   wrong all-ones test at the clear) fail only the counter simulation, not
@@ -121,6 +158,25 @@ Known weaknesses:
   cone. Its removed cells are listed in the frozen table of
   `signoff/dcr_eco1.toml`, and `make signoff` checks that the two lists
   agree, so a rebuilt base with other names stops there.
+- Revision 0x03: the sign-off bench cannot fill a count (each event costs a
+  window of 2,048 words), so `count_full` high is checked only by the
+  counter simulation, and a mutant there could survive the sign-off's draw.
+  A form of `count_full` taken from the masked all-ones tests of the clear
+  passes every bench; it differs only in the clear cycle, in which no
+  `STATUS` answer is formed, which is reasoned, not proved. A `STATUS` read
+  shows a count that fills after the answer was formed only at the next
+  read.
+- The metal-only plan predicted 2.10 ns of setup slack at `rsp_rdata[0]` on
+  placement parasitics; sign-off measured +1.526 ns on the half-mode
+  payload crossing, a miss of 0.57 ns against the prediction (limits met).
+  The spare plan predicted a largest distance of 127 um to a cluster; 134
+  um was measured (limit 150).
+- The spare mix has no flop, so a later fix that needs state costs base
+  layers. The clusters beside the register file are the only ones with
+  double sets; a fix elsewhere has one cluster within about 150 um.
+- The register file's registers still lie in two groups 1.2 mm apart;
+  revision 0x03 needed no wire between them because revision 0x02's ECO had
+  brought the all-ones test of `overruns_r` to the west group.
 - DRC and LVS take the SRAMs as black boxes, and their timing and power
   rest on the kit's typical views, so those figures are estimates.
 - Slow-corner insertion has 0.15 ns of margin, and the tree is sensitive to
@@ -146,9 +202,10 @@ Known weaknesses:
 
 ## Hand-off
 
-`make handoff` (`handoff.mk`) builds release 1.2's delivery under
-`build/handoff-1.2` from the ECO's routed block, and
-`make handoff RELEASE=1.1` release 1.1's under `build/handoff-1.1`. Each
+`make handoff` (`handoff.mk`) builds release 1.3's delivery under
+`build/handoff-1.3` from the metal-only change's routed block, and
+`make handoff RELEASE=1.2` or `RELEASE=1.1` an earlier release's under
+`build/handoff-1.2` or `build/handoff-1.1`. Each
 holds: GDS, abstract LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (and a shift-mode model at each), the netlist with and without
 power pins, SPEF at each corner, the SDC of each mode written from the routed
@@ -166,9 +223,9 @@ reads.
 | `tb/`, `tests/` | the self-checking testbench, SRAM and cell models for simulation, test cases, the rate-switch, reset and scan shift simulations, planted faults |
 | `constraints/` | the SDC for the modes `full`, `half` and `shift`, and the flow's `capture` mode |
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
-| `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks and the layout pictures |
-| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src` |
-| `signoff/` | the sign-off configurations of both levels and the specification's locked limits |
+| `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks, the ECO plans, the spare placement and check, and the layout pictures |
+| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src` |
+| `signoff/` | the sign-off configurations of the four levels and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -177,16 +234,18 @@ reads.
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. Synthesis, layout, simulation and equivalence
 use the tools named in `tools/README.rst`; OpenROAD, KLayout, Verilator,
-Python 3 with NumPy and the SAT solver `z3` (for the ECO plan) do the rest. The kit is sky130A in `$PDK_ROOT`.
+Python 3 with NumPy and the SAT solver `z3` (for the ECO plans) do the rest. The kit is sky130A in `$PDK_ROOT`.
 
 ## Running
 
-    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off, and the ECO level's function sign-off and counter simulation
+    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off, and the ECO levels' function sign-off and counter simulations
     make grt         # synthesis to global route, each stage from the last one that changed
     make eco gds views   # clock tree, routing, ECO, GDS and hand-off views
     make eco1-diff eco1 eco1-gds   # release 1.2: the ECO plan and the stage on release 1.1's routed block
-    make signoff     # both levels from a clean checkout: the release, then the ECO, each with the whole sign-off and the own scripts
-    make handoff     # release 1.2's delivery for chip integration (RELEASE=1.1 for release 1.1)
+    make spare spare-check         # release 1.3's base layers: spare cells on release 1.2's block and their check
+    make meco1-plan meco1          # release 1.3: the metal-only plan with its prediction, and the stage
+    make signoff     # all four levels from a clean checkout (dcr, dcr_eco1, dcr_spare, dcr_meco1), each with the whole sign-off and the own scripts, a level's checks beside the next level's build
+    make handoff     # release 1.3's delivery for chip integration (RELEASE=1.2 or 1.1 for an earlier one)
 
 The block is one flat level, so the sign-off's timing of the block is its flat
 timing and no separate flat run exists.
