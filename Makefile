@@ -289,7 +289,7 @@ power-sources: $(SOURCES_BUILT)
 # timing is the flat timing. The ECO levels below add their own steps.
 SIGNOFF_DIR  := $(BUILD)/signoff/dcr
 SIGNOFF_JOBS ?= 6
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LEVELS := dcr
 SIGNOFF_STEPS_dcr := signoff-build signoff-sources signoff-run signoff-scan rate-switch reset-x clock-report \
   check-floorplan
@@ -299,6 +299,8 @@ STEP_DIR := $(BUILD)/signoff-steps
 
 # Each level's first step builds it from the level before, and its other
 # steps check it, so a level's checks run beside the next level's build.
+# The sign-off runs take one level at a time: two side by side with a stage
+# ran out of memory on 47 GB.
 # Every step runs even after a failure, each into its own log, and the run
 # ends with a count.
 define signoff_step
@@ -314,6 +316,7 @@ $(STEP_DIR)/$(1)/$(2).done: $(3)
 endef
 
 level_build = $(STEP_DIR)/$(1)/$(firstword $(SIGNOFF_STEPS_$(1))).done
+level_run = $(STEP_DIR)/$(1)/$(filter %signoff-run,$(SIGNOFF_STEPS_$(1))).done
 
 signoff:
 	@rm -rf $(STEP_DIR)
@@ -436,6 +439,8 @@ $(foreach level,$(SIGNOFF_LEVELS),\
   $(eval $(call signoff_step,$(level),$(firstword $(SIGNOFF_STEPS_$(level))),\
     $(if $(SIGNOFF_AFTER_$(level)),$(call level_build,$(SIGNOFF_AFTER_$(level))))))\
   $(foreach step,$(wordlist 2,99,$(SIGNOFF_STEPS_$(level))),\
-    $(eval $(call signoff_step,$(level),$(step),$(call level_build,$(level))))))
+    $(eval $(call signoff_step,$(level),$(step),$(call level_build,$(level))\
+      $(if $(and $(filter %signoff-run,$(step)),$(SIGNOFF_AFTER_$(level))),\
+        $(call level_run,$(SIGNOFF_AFTER_$(level))))))))
 
 signoff-steps: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level):%=$(STEP_DIR)/$(level)/%.done))
