@@ -123,6 +123,15 @@ standard-cell area without macros.
      - not run (incremental route of 16 nets)
      - router 0; KLayout 0
      - 524,268
+   * - ``r16_release``
+     - clean-clone ``make signoff`` of all four levels, hand-off of release
+       1.3
+     - as runs 11 to 15 (the same DEFs)
+     - 0 / 0
+     - +0.051 sign-off
+     - as runs 14 and 15
+     - router 0; KLayout 0
+     - 524,268
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

@@ -34,9 +34,15 @@ It is built in two levels on release 1.2's routed block:
 The sign-off command gives `SIGNOFF PASS` at `dcr_spare` and `dcr_meco1` in
 the tree (30 checks each, with the frozen checks and the goals, which were
 committed before each stage's build in the tree; the spare stage had two
-trial runs before its plan was committed, as run 14 says). Release 1.3 counts as signed off only once a clean
-clone's `make signoff` passes every step at all four levels; that run is
-not yet recorded.
+trial runs before its plan was committed, as run 14 says).
+
+Release 1.3 is **signed off**. A clean clone of commit a44ec85, with the
+locked specification beside it, ran `make signoff`, which rebuilt all four
+levels from an empty build folder: `SIGNOFF PASS` at `dcr`, `dcr_eco1`,
+`dcr_spare` and `dcr_meco1` (31 checks each, lock and record included), and
+every own script passes at each level. 37 steps passed, 0 failed, in 112
+minutes, and the four routed DEFs equal those of the tree
+(`runs/r16_release.rst`). Nothing is open.
 
 ## Release 1.2
 
