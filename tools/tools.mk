@@ -82,6 +82,29 @@ $(MECO_SYNTH_NETLIST): $(MECO_SYNTH_DIR)/inputs.sha256 | build/meco1/src/design.
 	  || { tail -20 $(MECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(MECO_SYNTH_DIR)/synth.log
 
+# SYNTHESIS OF THE LOW-POWER BASE
+# Revision 0x04's RTL of build/lp/src, with the SRAM port gates. Its digest
+# covers the RTL patches of all three revisions.
+LP_SYNTH_DIR     := build/lp/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/dcr.v
+LP_SYNTH_SOURCES := $(addprefix build/lp/src/,$(RTL_SOURCES))
+LP_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) \
+  $(sort $(wildcard eco/*_rtl_*.patch)) $(sort $(wildcard eco/meco1/*_rtl_*.patch)) $(sort $(wildcard eco/lp/*_rtl_*.patch)); } 2>&1 | sha256sum | cut -c1-64)
+
+.PHONY: lp-synth
+lp-synth: $(LP_SYNTH_NETLIST)
+
+$(LP_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(LP_SYNTH_DIGEST) | cmp -s - $@ || echo $(LP_SYNTH_DIGEST) > $@
+
+$(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256 | build/lp/src/design.json
+	rm -rf $(LP_SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(LP_SYNTH_DIR) SYNTH_SOURCES="$(LP_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(LP_SYNTH_DIR)/run.json tools/synth.tcl > $(LP_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(LP_SYNTH_DIR)/synth.log
+
 # SRAM VIEWS FOR LAYOUT
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
 # meets and which stops the repair at the slow corner. The layout reads these
@@ -108,23 +131,25 @@ $(SRAM_LIB_DIR)/%.lib: $(KIT_LIBS)/sky130_sram_macros/lib/%.lib
 # EQUIV_GOLDEN_X is set to dont_care, under which the netlist may take any
 # value there.
 EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_RTL      ?= $(RTL_SOURCES)
+EQUIV_SYNTH    ?= $(SYNTH_DIR)
 EQUIV_DIR      ?= build/equiv
 EQUIV_BUDGET   ?= 3600
 EQUIV_GOLDEN_X ?= free
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)/dcr.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top dcr $(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@test -f $(EQUIV_DIR)/in/ref.findings
 	@! grep -E "^(z|stop) " $(EQUIV_DIR)/in/ref.findings || { echo "the reference cannot be compared"; exit 1; }
 	@test "$(EQUIV_GOLDEN_X)" = dont_care || ! grep -E "^(x|undriven|full_case|parallel_case) " $(EQUIV_DIR)/in/ref.findings \
 	  || { echo "the reference holds x: read $(EQUIV_DIR)/in/ref.v, then give EQUIV_GOLDEN_X=dont_care"; exit 1; }
 	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB_512@|$(word 1,$(SRAM_LIBS))|' \
 	  -e 's|@SRAM_LIB_256@|$(word 2,$(SRAM_LIBS))|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
@@ -167,6 +192,19 @@ define counters_sim
 	$(SIM) sim $(1) $(2) --top counters_tb --seed 1 > $(3)/counters.log 2>&1 \
 	  || { grep -v warning $(3)/counters.log | tail -20; exit 1; }
 	@grep '^COUNTERS PASS' $(3)/counters.log
+endef
+
+# PORT CLOCK SIMULATION
+# $(call port_clocks_sim,RTL,BENCH,TEST,FOLDER) runs one test of the bench
+# with the port clock monitor beside it. Both the bench's and the monitor's
+# PASS lines must be printed.
+define port_clocks_sim
+	@mkdir -p $(4)
+	$(SIM) sim $(1) $(SIM_MODELS) $(2) tests/port_clocks/port_clocks_monitor.sv --top dcr_tb --top port_clocks_monitor \
+	  +test=$(3) --seed 1 > $(4)/port_clocks_$(3).log 2>&1 \
+	  || { grep -v warning $(4)/port_clocks_$(3).log | tail -20; exit 1; }
+	@grep '^PORT CLOCKS ' $(4)/port_clocks_$(3).log
+	@grep -q '^BENCH PASS' $(4)/port_clocks_$(3).log && grep -q '^PORT CLOCKS PASS' $(4)/port_clocks_$(3).log
 endef
 
 # SCAN SHIFT SIMULATION
