@@ -31,8 +31,12 @@ SDC_FULL ?= constraints/dcr_full.sdc
 SDC_HALF ?= constraints/dcr_half.sdc
 SDC_INPUTS := $(sort $(SDC_FULL) $(SDC_HALF) $(wildcard constraints/*.sdc))
 
+# A later base of the block runs the same stages with FLOW_VARIANT set, and
+# the stages then read flow/settings_$(FLOW_VARIANT).tcl as well.
+FLOW_VARIANT ?=
+
 STAGE_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) SCAN=$(SCAN) PDK_ROOT=$(PDK_ROOT) \
-  NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF) LAYOUT_LIBS="$(LAYOUT_LIBS)"
+  NETLIST=$(NETLIST) SDC_FULL=$(SDC_FULL) SDC_HALF=$(SDC_HALF) LAYOUT_LIBS="$(LAYOUT_LIBS)" FLOW_VARIANT=$(FLOW_VARIANT)
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a
 # hash of its input files and run settings, which is rewritten only when it
@@ -54,7 +58,7 @@ define run_stage
 	  || { tail -n 25 $(BUILD)/$(1)/$(1).log; echo "$(1): failed" >&2; exit 1; }
 endef
 
-FLOW_COMMON := flow/settings.tcl
+FLOW_COMMON := flow/settings.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
 SCAN_SCRIPTS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 FORCE:
@@ -206,8 +210,9 @@ views: $(VIEWS)/dcr.lef $(VIEW_CORNERS:%=$(VIEWS)/dcr_%.lib) $(VIEWS)/dcr.gds
 # modes. CLOCK_DEF picks another layout, such as build/cts/dcr.def.
 CLOCK_DEF ?= $(BUILD)/final/dcr.def
 CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_NEEDS ?= $(BUILD)/eco/dcr.odb
 
-clock-report: $(BUILD)/eco/dcr.odb
+clock-report: $(CLOCK_NEEDS)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	  log=$(CLOCK_DIR)/$$corner.log; \
@@ -302,7 +307,8 @@ STEP_DIR := $(BUILD)/signoff-steps
 # The sign-off runs take one level at a time: two side by side with a stage
 # ran out of memory on 47 GB.
 # Every step runs even after a failure, each into its own log, and the run
-# ends with a count.
+# ends with a count. The steps in SIGNOFF_AFTER_RUN_<level> read that
+# level's sign-off report and wait for it.
 define signoff_step
 $(STEP_DIR)/$(1)/$(2).done: $(3)
 	@mkdir -p $(STEP_DIR)/$(1)
@@ -432,6 +438,7 @@ include ci.mk
 include eco1.mk
 include spare.mk
 include meco1.mk
+include lp.mk
 include handoff.mk
 
 # The levels in order, each built from the one before it.
@@ -441,6 +448,7 @@ $(foreach level,$(SIGNOFF_LEVELS),\
   $(foreach step,$(wordlist 2,99,$(SIGNOFF_STEPS_$(level))),\
     $(eval $(call signoff_step,$(level),$(step),$(call level_build,$(level))\
       $(if $(and $(filter %signoff-run,$(step)),$(SIGNOFF_AFTER_$(level))),\
-        $(call level_run,$(SIGNOFF_AFTER_$(level))))))))
+        $(call level_run,$(SIGNOFF_AFTER_$(level))))\
+      $(if $(filter $(step),$(SIGNOFF_AFTER_RUN_$(level))),$(call level_run,$(level)))))))
 
 signoff-steps: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_STEPS_$(level):%=$(STEP_DIR)/$(level)/%.done))

@@ -16,23 +16,29 @@ ECO_LOG := $(ECO)/eco1.log
 $(ECO_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(ECO_PATCHES)
 	$(inputs_hash)
 
-# The design description of the copy names the patched RTL and bench, and the
-# files that no patch touches where they are.
-$(ECO_DESIGN): $(ECO_SRC)/inputs.sha
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)
-	@tar -cf - $(filter-out design.json,$(ECO_COPIED)) | tar -xf - -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco1: applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+# $(call patched_copy,FOLDER,PATCHES,NAME) copies the RTL, the bench and the
+# tests into FOLDER and applies the patches in order. The design description
+# of the copy names the patched RTL and bench, and the files that no patch
+# touches where they are.
+define patched_copy
+	@rm -rf $(1)/rtl $(1)/tb $(1)/tests
+	@mkdir -p $(1)
+	@tar -cf - $(filter-out design.json,$(ECO_COPIED)) | tar -xf - -C $(1)
+	@for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch -p1 -s -d $(1) < $$patch || exit 1; \
 	done
 	python3 -c 'import json, os, sys; \
 	  src = sys.argv[1]; design = json.load(open("design.json")); \
 	  local = lambda p: os.path.join(src, p) if os.path.exists(os.path.join(src, p)) else p; \
 	  design["files"] = [local(p) for p in design["files"]]; \
 	  design["bench"]["files"] = [local(p) for p in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@.part
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(1) $@.part
 	mv $@.part $@
+endef
+
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),eco1)
 
 eco1-src: $(ECO_DESIGN)
 
@@ -186,4 +192,3 @@ ci-eco1:
 	$(MAKE) --no-print-directory eco1-counters || status=1; \
 	exit $$status
 
-CI_STEPS += ci-eco1

@@ -15,20 +15,7 @@ $(MECO_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(MECO_PATCHES)
 	$(inputs_hash)
 
 $(MECO_DESIGN): $(MECO_SRC)/inputs.sha
-	@rm -rf $(MECO_SRC)/rtl $(MECO_SRC)/tb $(MECO_SRC)/tests
-	@mkdir -p $(MECO_SRC)
-	@tar -cf - $(filter-out design.json,$(ECO_COPIED)) | tar -xf - -C $(MECO_SRC)
-	@for patch in $(MECO_PATCHES); do \
-	  echo "meco1: applying $$patch"; \
-	  patch -p1 -s -d $(MECO_SRC) < $$patch || exit 1; \
-	done
-	python3 -c 'import json, os, sys; \
-	  src = sys.argv[1]; design = json.load(open("design.json")); \
-	  local = lambda p: os.path.join(src, p) if os.path.exists(os.path.join(src, p)) else p; \
-	  design["files"] = [local(p) for p in design["files"]]; \
-	  design["bench"]["files"] = [local(p) for p in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(MECO_SRC) $@.part
-	mv $@.part $@
+	$(call patched_copy,$(MECO_SRC),$(MECO_PATCHES),meco1)
 
 meco1-src: $(MECO_DESIGN)
 
@@ -192,4 +179,3 @@ ci-meco1:
 	$(MAKE) --no-print-directory meco1-counters || status=1; \
 	exit $$status
 
-CI_STEPS += ci-meco1

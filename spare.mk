@@ -4,26 +4,33 @@
 # tape-out, and later fixes reconnect the spares in metal only.
 SPARE := $(BUILD)/spare
 
+# The routed block that takes the spares, release 1.2's unless a later base
+# names its own.
+SPARE_FROM_ODB ?= $(ECO)/dcr.odb
+SPARE_FROM_DEF ?= $(ECO)/final/dcr.def
+SPARE_START ?=
+
 
 .PHONY: spare-rate-switch spare-reset-x spare-counters spare spare-gds spare-views spare-image spare-clock-report spare-check-floorplan spare-scan spare-check \
   spare-check-faults spare-signoff-run spare-build
 
 # Cluster targets and wire-free sites, from release 1.2's routed DEF.
-$(SPARE)/places.sha: FORCE $(ECO)/dcr.odb scripts/spare_place.py scripts/spare_check.py flow/settings_spare.tcl flow/settings.tcl
+$(SPARE)/places.sha: FORCE $(SPARE_FROM_ODB) scripts/spare_place.py scripts/spare_check.py flow/settings_spare.tcl flow/settings.tcl
 	$(inputs_hash)
 
 $(SPARE)/places.txt: $(SPARE)/places.sha
 	python3 scripts/spare_place.py --settings flow/settings_spare.tcl --lef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	  --padded $$(sed -n 's/^set padded_masters {\(.*\)}/\1/p' flow/settings.tcl) \
-	  --macro-lef $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/lef/$(macro).lef) --def $(ECO)/final/dcr.def \
+	  --macro-lef $(foreach macro,$(SRAM_MACROS),$(KIT_LIBS)/sky130_sram_macros/lef/$(macro).lef) --def $(SPARE_FROM_DEF) \
 	  --out $@.part
 	mv $@.part $@
 
-$(SPARE)/inputs.sha: FORCE $(ECO)/dcr.odb $(SPARE)/places.txt flow/spare.tcl flow/settings_spare.tcl \
+$(SPARE)/inputs.sha: FORCE $(SPARE_FROM_ODB) $(SPARE)/places.txt flow/spare.tcl flow/settings_spare.tcl \
   $(ROUTE_COMMON) $(SDC_INPUTS) $(LAYOUT_LIBS) $(CELL_LIB_FAST)
 	$(inputs_hash)
 
 $(SPARE)/dcr.odb: export SPARE_PLACES = $(SPARE)/places.txt
+$(SPARE)/dcr.odb: export SPARE_START = $(SPARE_START)
 $(SPARE)/dcr.odb: $(SPARE)/inputs.sha
 	$(call run_stage,spare)
 

@@ -81,6 +81,26 @@ foreach cell [concat $root_cells [get_cells -of_objects $dsp_root]] {
 detailed_placement
 estimate_parasitics -placement
 
+# SELECT INPUTS
+# The selects' and the scan AND's test inputs are held constant in the
+# functional modes, so a repair passes over them, and the root cells have
+# just moved away from their drivers. Where the flow's variant asks for it,
+# they are repaired with their cases lifted.
+if {[info exists select_repair_inputs]} {
+  foreach mode $tree_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports $select_repair_inputs]
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach mode $tree_modes {
+    set_mode $mode
+    set_case_analysis 0 [get_ports $select_repair_inputs]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The clock net of each rate gate, which the tree must leave as it is
 set gate_clock_nets [dict create]
 foreach gate $rate_gates {
@@ -113,6 +133,58 @@ foreach gate $rate_gates {
     set buffer [[lindex [$old_net getITerms] 0] getInst]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $old_net
+  }
+}
+
+# PORT GATES
+# The builder takes each SRAM port's gate as a sink like a register, and the
+# gate's own delay would then put the macro pin a stage later than the
+# registers. Each gate on a leaf net moves up onto the input net of the
+# leaf buffer, and takes that buffer's place where it was the buffer's only
+# load. A gate that the builder hung beside other buffers stays.
+set port_gates {}
+foreach gate $gates {
+  if {[string match $port_gate_pattern [get_full_name $gate]]} {
+    lappend port_gates $gate
+  }
+}
+puts "port gates: [llength $port_gates] of the clock gates match $port_gate_pattern"
+foreach gate $port_gates {
+  set inst [$block findInst [get_full_name $gate]]
+  set clock_pin [$inst findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set driver {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {__(clk)?buf_[0-9]+$} [[$driver getMaster] getName]]} {
+    puts "port gates: [get_full_name $gate] stays on [$leaf_net getName], which no clock buffer drives"
+    continue
+  }
+  set buffered 0
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    puts "port gates: [get_full_name $gate] stays on [$leaf_net getName], which also drives buffers"
+    continue
+  }
+  set upper_net [[$driver findITerm A] getNet]
+  $inst setDoNotTouch 0
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  $inst setDoNotTouch 1
+  set left [expr {[llength [$leaf_net getITerms]] - 1}]
+  if {$left == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+    puts "port gates: [get_full_name $gate] takes the place of its leaf buffer on [$upper_net getName]"
+  } else {
+    puts "port gates: [get_full_name $gate] moved up onto [$upper_net getName], its leaf buffer keeps $left loads"
   }
 }
 

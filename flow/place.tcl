@@ -116,6 +116,43 @@ puts [format "correction region: %d cells, %.0f um2 in (%.0f %.0f) to (%.0f %.0f
   [expr {100.0 * $region_area / (($region_x2 - $region_x1) * ($region_y2 - $region_y1))}] \
   $labelled [llength $unnamed] [expr {min($round, $unit_label_rounds)}]]
 
+# REGISTER FILE REGION
+# Only where the flow's variant asks for it.
+set regs_group {}
+if {[info exists regs_region_units]} {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $regs_region_pins {
+      if {[string match $pattern [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend pin_ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+      }
+    }
+  }
+  set pin_ys [lsort -real $pin_ys]
+  set regs_middle [lindex $pin_ys [expr {[llength $pin_ys] / 2}]]
+  set regs_x1 $core_lx
+  set regs_x2 [expr {$core_lx + $west_band}]
+  set regs_y1 [expr {$regs_middle - $regs_region_height / 2}]
+  set regs_y2 [expr {$regs_middle + $regs_region_height / 2}]
+  set regs_region [odb::dbRegion_create $block regs_region]
+  $regs_region setRegionType INCLUSIVE
+  odb::dbBox_create $regs_region {*}[lmap value [list $regs_x1 $regs_y1 $regs_x2 $regs_y2] {ord::microns_to_dbu $value}]
+  set regs_group [odb::dbGroup_create $regs_region regs_group]
+  set regs_area 0.0
+  dict for {inst name} $unit {
+    if {$name in $regs_region_units} {
+      $regs_group addInst $inst
+      set master [$inst getMaster]
+      set regs_area [expr {$regs_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  puts [format "register file region: %d cells of %s, %.0f um2 in (%.0f %.0f) to (%.0f %.0f) um, %.0f %% full, around the median of %d pins" \
+    [llength [$regs_group getInsts]] $regs_region_units $regs_area $regs_x1 $regs_y1 $regs_x2 $regs_y2 \
+    [expr {100.0 * $regs_area / (($regs_x2 - $regs_x1) * ($regs_y2 - $regs_y1))}] [llength $pin_ys]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
@@ -124,6 +161,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # have their places.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+if {$regs_group ne ""} {
+  odb::dbGroup_destroy $regs_group
+  odb::dbRegion_destroy $regs_region
+}
 
 # SCAN CHAINS
 if {[scan_scripts_ready]} {
@@ -134,7 +175,8 @@ if {[scan_scripts_ready]} {
 # Placement leaves the unit gates beside their enable logic, up to 1 mm from
 # the registers they clock, and their trees then start far from their sinks.
 # Each gate goes to the median of its sinks before the repair, so that the
-# scan_en tree is built to the gates where they stay.
+# scan_en tree is built to the gates where they stay. An SRAM port's gate
+# goes to the macro's clock pin.
 set block [ord::get_db_block]
 foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
   set name [get_full_name $gate]
@@ -147,6 +189,9 @@ foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {![$iterm isOutputSignal]} {
       set box [[$iterm getInst] getBBox]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+      }
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }

@@ -122,3 +122,10 @@ proc scan_scripts_ready {} {
   }
   return 1
 }
+
+# FLOW VARIANT
+# A later base of the block adds its own settings, which the stages read
+# only where they are defined.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $flow_dir/settings_$::env(FLOW_VARIANT).tcl
+}

@@ -234,3 +234,8 @@ proc check_scan_enable_tree {} {
   }
   return $enables
 }
+
+# PORT GATES
+# The clock gate of each SRAM port, found by name. Only revision 0x04 and
+# later have them.
+set port_gate_pattern {u_*.u_gate_p[01].u_cell}

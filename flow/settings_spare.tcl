@@ -1,7 +1,11 @@
 # SPARE CELLS
 # Release 1.2's routed block gains clusters of spare gates in free sites, so
 # that a later fix costs metal masks only.
+# The stage of the routed start, release 1.2's ECO unless the run names one.
 set spare_start_stage eco1
+if {[info exists ::env(SPARE_START)] && $::env(SPARE_START) ne ""} {
+  set spare_start_stage $::env(SPARE_START)
+}
 set spare_stage spare
 set spare_prefix spare_
 
