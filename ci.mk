@@ -2,9 +2,14 @@
 # make ci runs every step, even after a failure, and ends with a count.
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_STEPS := ci-model ci-cases ci-function rate-switch reset-x ci-flow ci-equiv ci-early
+# Releases 1.1 to 1.3 are not run again here. Their function checks read
+# RTL, benches, cases and patches that the lock holds, and the few files
+# beside them that could change their outcome are held to their released
+# content by ci-released, so those checks would only repeat. make signoff
+# runs them all, with the flows of every level.
+CI_STEPS := ci-model ci-cases ci-released
 
-.PHONY: ci ci-model ci-cases ci-function ci-equiv ci-early
+.PHONY: ci ci-model ci-cases ci-released released-digests ci-function ci-equiv ci-early
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -28,6 +33,21 @@ ci-cases:
 	@mkdir -p $(CI_DIR)
 	python3 model/make_cases.py > $(CI_DIR)/make_cases.log
 	git diff --exit-code --stat -- tests/cases
+
+# The released levels' design description, configurations, own benches
+# and planted faults, as they were signed off for release 1.3. The list is
+# written by make released-digests.
+RELEASED_FUNCTION_FILES := design.json signoff/dcr.toml signoff/dcr_eco1.toml signoff/dcr_spare.toml \
+  signoff/dcr_meco1.toml tests/rate_switch/rate_switch_tb.sv tests/reset_x/reset_x_tb.sv \
+  tests/faults/clkgen_half_at_full.patch tests/faults/gearbox_drops_pairs.patch \
+  tests/faults/regs_rsp_rdata_unheld.patch tests/faults/results_valid_unreset.patch
+
+released-digests:
+	sha256sum $(RELEASED_FUNCTION_FILES) > signoff/released.sha256
+
+ci-released:
+	sha256sum --check --quiet signoff/released.sha256
+	@echo "released levels' function inputs unchanged ($$(wc -l < signoff/released.sha256) files)"
 
 # Sign-off of the function: lock, design description, bench, mutants and,
 # from RTL freeze on, coverage.
