@@ -383,7 +383,8 @@ At power-up:
    from 1 ns after the assertion on.
 3. Release both.
 4. Read ``ID`` until it returns the revision's value (0x4443_5201 for
-   release 1.1, 0x4443_5202 for release 1.2, 0x4443_5203 for release 1.3)
+   release 1.1, 0x4443_5202 for release 1.2, 0x4443_5203 for release 1.3,
+   0x4443_5204 for release 2.0)
    without ``pslverr``. Until the
    DSPCLK reset has been released every access ends at once with ``pslverr``
    and changes nothing.

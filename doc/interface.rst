@@ -2,9 +2,10 @@ Wincanton-DCR interface
 =======================
 
 This document gives what is seen at the ports and registers of the block, in
-revision 0x03 (release 1.3). Revisions 0x01 (release 1.1) and 0x02 (release
-1.2) differ only in their error counters, ``STATUS`` bit 5 and ``ID``, which
-*Error counters* sets side by side. The
+revision 0x04 (release 2.0). Revision 0x04 is revision 0x03 (release 1.3)
+with gated SRAM port clocks, and only its ``ID`` differs. Revisions 0x01
+(release 1.1) and 0x02 (release 1.2) differ in their error counters,
+``STATUS`` bit 5 and ``ID``, which *Error counters* sets side by side. The
 arithmetic behind the record fields is in *Wincanton-DCR implementation plan*.
 
 Ports
@@ -167,9 +168,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4443_5203
-     - block code and revision (0x4443_5202 in revision 0x02, 0x4443_5201
-       in revision 0x01)
+     - 0x4443_5204
+     - block code and revision (0x4443_5203 in revision 0x03, 0x4443_5202
+       in revision 0x02, 0x4443_5201 in revision 0x01)
    * - 0x004
      - ``CTRL``
      - RW
@@ -265,19 +266,24 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
      - revision 0x01 (release 1.1)
      - revision 0x02 (release 1.2)
      - revision 0x03 (release 1.3)
+     - revision 0x04 (release 2.0)
    * - ``ID``
      - 0x4443_5201
      - 0x4443_5202
      - 0x4443_5203
+     - 0x4443_5204
    * - event with a count at 0xFFFF
      - the count wraps to 0
      - the count stays at 0xFFFF
      - the count stays at 0xFFFF
+     - as revision 0x03
    * - read of ``OVERRUNS`` or ``DROPS``
      - returns the counts and changes nothing
      - returns the counts and clears the counts that it returned
      - as revision 0x02
+     - as revision 0x02
    * - write of ``OVERRUNS`` or ``DROPS``
+     - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
@@ -286,7 +292,9 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
      - 0
      - ``count_full``, high while either half of ``OVERRUNS`` or ``DROPS``
        is at 0xFFFF
+     - as revision 0x03
    * - ``RECORDS``
+     - wraps, never cleared
      - wraps, never cleared
      - wraps, never cleared
      - wraps, never cleared
