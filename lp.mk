@@ -98,22 +98,28 @@ lp-counters: $(LP_DESIGN)
 
 # PORT CLOCKS
 # Every port gets exactly one edge in each cycle in which it is enabled and
-# none in the others, on the full-rate workload and on the half-rate run.
+# none in the others, on the full-rate workload, on the half-rate run and on
+# the register run, whose test-mode part shifts with scan_en high.
 lp-port-clocks: $(LP_DESIGN)
 	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,workload,$(LP)/own)
 	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,half,$(LP)/own)
+	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,regs,$(LP)/own)
 
-# The monitor must fail on a wrapper whose port 0 gate is held open, on the
-# register run, which is the shortest that reaches every port.
+# The monitor must fail, on the register run, on a wrapper whose port 0 gate
+# is held open and on one whose gates ignore scan_en. The bench passes both.
+PORT_CLOCK_FAULTS := sram_port_gate_open sram_port_gate_no_test_enable
+
 lp-port-clocks-faults: $(LP_DESIGN)
-	@rm -rf $(LP)/fault && mkdir -p $(LP)/fault
-	@tar -cf - -C $(LP_SRC) rtl | tar -xf - -C $(LP)/fault
-	@patch -p1 -s -d $(LP)/fault < tests/faults/sram_port_gate_open.patch
-	@if $(MAKE) --no-print-directory port-clocks-fault > /dev/null 2>&1; then \
-	  echo "lp: the port clock monitor passes a port gate held open"; exit 1; \
-	elif grep -m1 'PORT CLOCKS .* edges in a cycle with enable 0' $(LP)/fault/port_clocks_regs.log; then \
-	  echo "lp: the port clock monitor fails on the planted fault"; \
-	else echo "lp: the run fails on the planted fault, but not at the port clock monitor"; exit 1; fi
+	@for fault in $(PORT_CLOCK_FAULTS); do \
+	  rm -rf $(LP)/fault && mkdir -p $(LP)/fault; \
+	  tar -cf - -C $(LP_SRC) rtl | tar -xf - -C $(LP)/fault; \
+	  patch -p1 -s -d $(LP)/fault < tests/faults/$$fault.patch || exit 1; \
+	  if $(MAKE) --no-print-directory port-clocks-fault > /dev/null 2>&1; then \
+	    echo "lp: the port clock monitor passes $$fault"; exit 1; \
+	  elif grep -m1 'PORT CLOCKS .* edges in a cycle with enable' $(LP)/fault/port_clocks_regs.log; then \
+	    echo "lp: the port clock monitor fails on $$fault"; \
+	  else echo "lp: the run fails on $$fault, but not at the port clock monitor"; exit 1; fi; \
+	done
 
 port-clocks-fault:
 	$(call port_clocks_sim,$(subst $(LP_SRC)/rtl/,$(LP)/fault/rtl/,$(LP_RTL)),$(LP_SRC)/tb/dcr_tb.sv,regs,$(LP)/fault)

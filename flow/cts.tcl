@@ -83,19 +83,47 @@ estimate_parasitics -placement
 
 # SELECT INPUTS
 # The selects' and the scan AND's test inputs are held constant in the
-# functional modes, so a repair passes over them, and the root cells have
-# just moved away from their drivers. Where the flow's variant asks for it,
-# they are repaired with their cases lifted.
-if {[info exists select_repair_inputs]} {
-  foreach mode $tree_modes {
-    set_mode $mode
-    unset_case_analysis [get_ports $select_repair_inputs]
-  }
-  estimate_parasitics -placement
-  repair_design
-  foreach mode $tree_modes {
-    set_mode $mode
-    set_case_analysis 0 [get_ports $select_repair_inputs]
+# functional modes, so no repair sees them, and the root cells have just
+# moved away from the cell that drives those inputs. Where the flow's
+# variant asks for it, a smaller driver whose only loads are root cells
+# takes the size given, so that it drives the longer wire with a sharp edge.
+if {[info exists select_driver_size]} {
+  set root_names [lmap cell [concat $root_cells [get_cells -of_objects [list $smp_root $p_root $dsp_root]]] {get_full_name $cell}]
+  set resized {}
+  foreach name $root_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [llength [get_property $pin clocks]]} {
+        continue
+      }
+      set driver {}
+      set only_roots 1
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } elseif {[[$other getInst] getName] ni $root_names} {
+          set only_roots 0
+        }
+      }
+      if {$driver eq "" || !$only_roots || [$driver getName] in $resized} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {_([0-9]+)$} $master -> size] || $size >= $select_driver_size} {
+        continue
+      }
+      set bigger [regsub {_[0-9]+$} $master _$select_driver_size]
+      if {[[ord::get_db] findMaster $bigger] ne "NULL"} {
+        $driver swapMaster [[ord::get_db] findMaster $bigger]
+        $driver setDoNotTouch 1
+        lappend resized [$driver getName]
+        puts "select inputs: [$driver getName] from $master to $bigger, driving [$net getName]"
+      }
+    }
   }
   detailed_placement
   estimate_parasitics -placement
@@ -140,8 +168,10 @@ foreach gate $rate_gates {
 # The builder takes each SRAM port's gate as a sink like a register, and the
 # gate's own delay would then put the macro pin a stage later than the
 # registers. Each gate on a leaf net moves up onto the input net of the
-# leaf buffer, and takes that buffer's place where it was the buffer's only
-# load. A gate that the builder hung beside other buffers stays.
+# leaf buffer and goes to that buffer's place, so that the upper net stays
+# as short as the builder made it and the gate drives the wire to its macro
+# pin. The buffer goes where the gate was its only load. A gate that the
+# builder hung beside other buffers stays.
 set port_gates {}
 foreach gate $gates {
   if {[string match $port_gate_pattern [get_full_name $gate]]} {
@@ -174,9 +204,11 @@ foreach gate $port_gates {
     continue
   }
   set upper_net [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] leaf_x leaf_y
   $inst setDoNotTouch 0
   $clock_pin disconnect
   $clock_pin connect $upper_net
+  $inst setLocation $leaf_x $leaf_y
   $inst setDoNotTouch 1
   set left [expr {[llength [$leaf_net getITerms]] - 1}]
   if {$left == 0} {

@@ -207,9 +207,11 @@ proc check_scan_enable_tree {} {
     set nets $next
     incr depth
   }
-  # The rate gates' test enables are tied low, since shift closes them.
+  # The rate gates' test enables are tied low, since shift closes them. No
+  # other gate's may be.
   set all 0
   set tied 0
+  set wrongly_tied {}
   foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
     if {$pin eq "NULL"} {
@@ -220,12 +222,19 @@ proc check_scan_enable_tree {} {
     if {$net ne "NULL"} {
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal] && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
-          incr tied
+          if {[string match u_clkgen.u_gate_* [$inst getName]]} {
+            incr tied
+          } else {
+            lappend wrongly_tied [$inst getName]
+          }
         }
       }
     }
   }
   puts "scan_en tree: $enables of $all enable pins, $tied tied low, $buffers buffers, depth $depth, largest fanout $largest"
+  if {[llength $wrongly_tied]} {
+    utl::error FLW 25 "test enables tied low outside the rate gates: $wrongly_tied"
+  }
   if {$enables + $tied != $all} {
     utl::error FLW 22 "the scan_en tree reaches $enables of $all enable pins"
   }

@@ -12,5 +12,5 @@ set regs_region_height 400.0           ;# um, centred on the median of the pins
 # SELECT INPUTS
 # The clock tree stage moves the clock selects to the smpclk pin, up to
 # 500 um from the inverter that drives their select inputs, whose slew then
-# passed 1 ns. Those inputs are repaired there with their cases lifted.
-set select_repair_inputs {test_mode scan_en}
+# passed 1 ns. That driver takes size 4 there.
+set select_driver_size 4
