@@ -417,3 +417,98 @@ clear, bit 5 stays high); ``smp_rst_n`` with every count full (bit 5 falls);
 and 400 random accesses with the counts near 0xFFFF. Reasoned only: the
 test-mode reset bypass, which acts in the clock generator; scan, since the
 new logic feeds only the D pins of scan flops whose chains are unchanged.
+
+Review of the low-power revision
+--------------------------------
+
+Revision 0x04 gates the clock of every SRAM port (level ``dcr_lp``, release
+2.0). Its plan was reviewed before the RTL change, from the requirements, the
+plan, the SRAM wrappers, clock generation, the register file, the bench with
+the released patches, the constraints, the tree script and the SRAM and
+clock-gate views. That review ran nothing and found two serious faults. A
+second review, independent of the design, read the plan, *Low-power
+revision*, run 17, the three patches and the patched RTL, the bench, the port
+clock monitor, the constraints and the tree script. It ran unit and bench
+simulations of copies of the wrappers (random enables with glitches in both
+phases, read data hidden outside the cycle after a read, reset and pulse
+width monitors, the rate-switch bench) and timing and clock reports of the
+first complete layout. It did not run synthesis, equivalence, the flow or
+the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Plan review: the bench, the reset simulation and the counter
+       simulation expect ``ID`` 0x4443_5203, so on revision 0x04 the runs
+       ``regs``, ``smp_reset`` and ``p_reset`` fail, and with them gate
+       simulation and mutants.
+     - serious
+     - ``eco/lp/03_tb_id.patch`` changes the expected value in each of the
+       three files and nothing else. The workload and half-rate runs are
+       untouched.
+     - bench, gatesim and mutants at ``dcr_lp``; the patch holds one
+       changed line in each file
+   * - Plan review: macro clock pins arrive 3.19 to 3.35 ns after the pin at
+       ss, and a gate below the leaf adds about 0.31 ns, past 3.5 ns.
+     - serious
+     - Each gate moves up onto its leaf buffer's input and takes its place
+       (``flow/cts.tcl``), after a tree trial on release 1.3's placement.
+     - tree trial in run 17; clock report at ``dcr_lp`` (insertion and every
+       skew limit, macro pins included)
+   * - Plan review: a power-only run of the half-rate configuration ends
+       partial, and a goal cannot compare two runs.
+     - minor
+     - ``dcr_lp_half`` is a full sign-off of the same layout, and
+       ``scripts/power_compare.py`` compares the two reports.
+     - ``make lp-power-compare``, seen to fail on four planted reports
+   * - Plan review: the 256x32 views charge 9.6 pJ per edge, so the SRAM
+       saving on a steady schedule leaves under 1 mW of margin.
+     - minor
+     - The prediction uses the workload's port duties and the logic's
+       measured branch power, committed before the RTL.
+     - run 17 against run 18
+   * - Gates that moved up the tree joined nets whose drivers stood up to
+       574 um away, and saw 0.48 to 0.77 ns at their clock pins (0.77 ns at
+       the twiddle table's port 0 gate, over the 0.75 ns limit on the
+       flow's extraction), with a DSPCLK skew of 0.437 ns.
+     - minor
+     - A gate that moves up goes to its leaf buffer's place, so the upper
+       net keeps the builder's length and the gate drives the wire to its
+       macro pin.
+     - clock report and the electrical check at ``dcr_lp``; run 18
+   * - Port gates whose test enable is tied low pass the bench and the port
+       clock monitor on the workload and half-rate runs, and the scan-enable
+       check accepts any tied-low test enable.
+     - minor
+     - ``make lp-port-clocks`` also runs ``regs``, whose test-mode part
+       shifts with ``scan_en`` high; the planted fault
+       ``tests/faults/sram_port_gate_no_test_enable.patch``; the scan-enable
+       check accepts a tied-low test enable only on the two rate gates.
+     - ``make lp-port-clocks`` and ``make lp-port-clocks-faults``
+   * - The plan said every port enable comes from DSPCLK logic, while the
+       history's port 1 enable is ``hist_pending & dsp_edge_next`` from the
+       register file's SMPCLK side. Two margin statements disagreed, and the
+       plan's gate list left out the port gates.
+     - minor
+     - *Low-power revision* names the crossing, which is timed as an
+       SMPCLK to DSPCLK gating check (6.2 ns of slack at ss), and gives the
+       measured insertion. The gate list names the port gates.
+     - none (documents)
+
+Cases worked that held in the second review: a lost or doubled pulse, with
+enables and test enables changing in both phases and short glitches (only
+the power-up cycle is unknown); read data used after the read, since every
+consumer takes it in the cycle after the access; both ports of one macro in
+one cycle; twiddle table writes over APB, loaded and read back whole in
+``regs``; each reset alone and in mid-refresh (no enable high and no macro
+edge in 214 DSPCLK cycles in reset); 200 rate switches, 138 of them during
+an FFT; scan shift and capture; clock-gating setup (4.26 ns at ss) and hold
+(0.54 ns at ff), and hold at the SRAM inputs (0.29 ns at ff). Not covered: a
+real macro whose clock stops may not behave as its model, whose timing view
+gives no output hold, and a reset that asserts inside a gate's setup window
+is not timed and cannot be shown in a zero-delay simulation.

@@ -52,8 +52,10 @@ SRAM port gates
 
 Each SRAM wrapper gates the clock of each port with its own
 ``dcr_clock_gate``, enabled by the port's enable, which also drives the chip
-select. The enable comes from DSPCLK logic and is timed to the gate as a
-clock-gating check. The gate's latch takes it while the clock is low and
+select. The enables come from DSPCLK registers, except that of the history's
+port 1, ``hist_pending & dsp_edge_next`` from the register file's SMPCLK
+side, which ``dsp_edge_next`` qualifies as for every payload that crosses
+to DSPCLK. Each is timed to its gate as a clock-gating check. The gate's latch takes it while the clock is low and
 holds it through the high phase, so the port sees an edge exactly in the
 cycles in which it is accessed. The test enable of every port gate is
 ``scan_en``, so the macros see SCANCLK in shift mode as they did before.

@@ -535,6 +535,8 @@ Every functional flop is a scan flop on one of sixteen chains, split by clock
 domain and stitched by placement. No chain ends on a synchronizer's first
 stage. Clock gates on the capture lanes, each engine, the correction unit and
 the fit use sky130_fd_sc_hd__sdlclkp with the test enable tied to ``scan_en``.
+From revision 0x04 on, each SRAM port has such a gate too (*Low-power
+revision*).
 The two rate gates have their test enables tied low, since shift closes them
 and SCANCLK reaches DSPCLK through the scan AND. The tester holds every clock
 low while ``scan_en`` changes.
