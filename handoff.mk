@@ -4,10 +4,20 @@
 # first.
 
 # RELEASE
-# The package is release 1.3's, the block with spare cells after its first
-# metal-only change, unless RELEASE=1.2 or 1.1 asks for an earlier one.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.3)
+# The package is release 2.0's, the low-power base with its spare cells,
+# unless RELEASE=1.3, 1.2 or 1.1 asks for an earlier one.
+RELEASE ?= 2.0
+HANDOFF_CHAINS := $(BUILD)/place/scan_chains.txt
+ifeq ($(RELEASE),2.0)
+HANDOFF_LEVEL := dcr_lp
+HANDOFF_FINAL := $(LP_FINAL)
+HANDOFF_DB := $(LP)/spare/dcr.odb
+HANDOFF_VIEW_DIR := $(LP)/spare/views
+HANDOFF_GDS := $(LP_FINAL)/dcr.gds
+HANDOFF_GDS_STEP := make lp-layout
+HANDOFF_VIEWS_STEP := make lp-layout
+HANDOFF_CHAINS := $(LP)/place/scan_chains.txt
+else ifeq ($(RELEASE),1.3)
 HANDOFF_LEVEL := dcr_meco1
 HANDOFF_FINAL := $(MECO)/final
 HANDOFF_DB := $(MECO)/dcr.odb
@@ -32,7 +42,7 @@ HANDOFF_GDS := $(GDS)
 HANDOFF_GDS_STEP := make gds
 HANDOFF_VIEWS_STEP := make views
 else
-$(error RELEASE is 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := full half shift
@@ -87,7 +97,7 @@ handoff-reports: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_signoff.py
 # the hand-off. Its SPEF copies are left out.
 handoff-clock: $(HANDOFF_DB) scripts/clock_report.tcl
 	@rm -rf $(HANDOFF)/clock
-	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(HANDOFF_FINAL)/dcr.def CLOCK_DIR=$(HANDOFF)/clock || true
+	@$(MAKE) --no-print-directory clock-report CLOCK_NEEDS=$(HANDOFF_DB) CLOCK_DEF=$(HANDOFF_FINAL)/dcr.def CLOCK_DIR=$(HANDOFF)/clock || true
 	@rm -f $(HANDOFF)/clock/*.spef
 	@for corner in $(VIEW_CORNERS); do \
 	  count=$$(grep -h '^[0-9]* failed$$' $(HANDOFF)/clock/$$corner.log) \
@@ -98,10 +108,10 @@ handoff-clock: $(HANDOFF_DB) scripts/clock_report.tcl
 # SCAN CHAINS
 # Traced in the delivered netlist and held to the chain list of the place
 # stage.
-handoff-scan: $(HANDOFF_VIEW_DIR)/dcr.v $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
+handoff-scan: $(HANDOFF_VIEW_DIR)/dcr.v $(HANDOFF_CHAINS) scripts/scan_chains.tcl
 	@rm -rf $(HANDOFF)/scan
 	@mkdir -p $(HANDOFF)/scan
-	@$(STAGE_ENV) CHAIN_NETLIST=$(HANDOFF_VIEW_DIR)/dcr.v CHAIN_LIST=$(BUILD)/place/scan_chains.txt CHAIN_OUT=$(HANDOFF)/scan \
+	@$(STAGE_ENV) CHAIN_NETLIST=$(HANDOFF_VIEW_DIR)/dcr.v CHAIN_LIST=$(HANDOFF_CHAINS) CHAIN_OUT=$(HANDOFF)/scan \
 	  $(PNR) scripts/scan_chains.tcl < /dev/null > $(HANDOFF)/scan/scan_chains.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|[0-9]+ failed)' $(HANDOFF)/scan/scan_chains.log || tail -n 20 $(HANDOFF)/scan/scan_chains.log
 	@grep -q '^0 failed$$' $(HANDOFF)/scan/scan_chains.log
@@ -165,7 +175,7 @@ CHAIN_FAULT_SWAP := $$1 == 3 && $$2 == 5 { five = $$0; next } \
   { print }
 
 handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(HANDOFF_VIEW_DIR)/dcr_$(LIBERTY_FAULT_CORNER).lib $(HANDOFF_VIEW_DIR)/dcr.v \
-  $(BUILD)/place/scan_chains.txt scripts/scan_chains.tcl
+  $(HANDOFF_CHAINS) scripts/scan_chains.tcl
 	@rm -rf $(HANDOFF_FAULTS)
 	@mkdir -p $(HANDOFF_FAULTS)
 	@status=0; \
@@ -188,8 +198,8 @@ handoff-check-faults: $(LIBERTY_DIR)/flat_$(LIBERTY_FAULT_CORNER).tsv $(HANDOFF_
 	  fi; \
 	done; \
 	chains=$(HANDOFF_FAULTS)/swapped_chains.txt; log=$(HANDOFF_FAULTS)/swapped_chains.log; \
-	awk -F'\t' -v OFS='\t' '$(CHAIN_FAULT_SWAP)' $(BUILD)/place/scan_chains.txt > $$chains; \
-	if cmp -s $(BUILD)/place/scan_chains.txt $$chains; then \
+	awk -F'\t' -v OFS='\t' '$(CHAIN_FAULT_SWAP)' $(HANDOFF_CHAINS) > $$chains; \
+	if cmp -s $(HANDOFF_CHAINS) $$chains; then \
 	  echo "FAIL swapped_chains: the edit changed nothing"; status=1; \
 	elif $(STAGE_ENV) CHAIN_NETLIST=$(HANDOFF_VIEW_DIR)/dcr.v CHAIN_LIST=$$chains CHAIN_OUT=$(HANDOFF_FAULTS)/scan \
 	  $(PNR) scripts/scan_chains.tcl < /dev/null > $$log 2>&1; then \
