@@ -9,6 +9,7 @@ SPARE := $(BUILD)/spare
 SPARE_FROM_ODB ?= $(ECO)/dcr.odb
 SPARE_FROM_DEF ?= $(ECO)/final/dcr.def
 SPARE_START ?=
+export SPARE_START
 
 
 .PHONY: spare-rate-switch spare-reset-x spare-counters spare spare-gds spare-views spare-image spare-clock-report spare-check-floorplan spare-scan spare-check \
@@ -30,7 +31,6 @@ $(SPARE)/inputs.sha: FORCE $(SPARE_FROM_ODB) $(SPARE)/places.txt flow/spare.tcl 
 	$(inputs_hash)
 
 $(SPARE)/dcr.odb: export SPARE_PLACES = $(SPARE)/places.txt
-$(SPARE)/dcr.odb: export SPARE_START = $(SPARE_START)
 $(SPARE)/dcr.odb: $(SPARE)/inputs.sha
 	$(call run_stage,spare)
 
