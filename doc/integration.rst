@@ -22,11 +22,18 @@ adds ``STATUS.count_full`` (bit 5). Its base layers are release 1.2's block
 with 146 clusters of spare gates in free sites (*Wincanton-DCR spare cells*,
 ``runs/r14_spare.rst``), and revision 0x03 is a metal-only change on them
 that reconnects six spares (``runs/r15_meco1.rst``). Port timing, clock
-insertion and power of every release are within a few picoseconds and
+insertion and power of releases 1.1 to 1.3 are within a few picoseconds and
 0.05 mW of the figures below, which are release 1.1's. Only ``ID`` tells
 the releases apart from outside, so software that reads the counters must
-check it. ``make handoff`` delivers release 1.3, and ``make handoff
-RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one.
+check it. Release 2.0 carries revision 0x04, revision 0x03's function on a
+new base for the next mask set with a clock gate on every SRAM port
+(*Low-power revision*, ``runs/r18_low_power.rst``). It keeps release 1.3's
+outline, pins and pin order, so it drops into the same place of the chip,
+and draws 75.67 mW on the full-rate workload against 99.12 mW. Its clock
+insertion at the slow corner is 3.454 ns (SMPCLK) and 3.479 ns (DSPCLK),
+about 0.13 ns later than release 1.3's, and its port timing is given by its
+own Liberty views. ``make handoff`` delivers release 2.0, and ``make handoff
+RELEASE=1.3``, ``RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one.
 
 Release 1.0 (run 09) missed that limit at the slow corner.
 ``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds

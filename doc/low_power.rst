@@ -91,18 +91,22 @@ The port gates are new sinks of DSPCLK, one cell ahead of sixteen macro
 pins, and a gate costs about 0.31 ns at the slow corner. The tree builder
 takes each gate as a sink and balances its branch against the rest of the
 tree. After the tree is built, each gate that hangs on a leaf net of
-registers moves up onto the input of the leaf buffer, and takes that
-buffer's place where the gate was its only load (``flow/cts.tcl``). A gate
-that the builder hung beside other buffers stays where it is.
+registers moves up onto the input of the leaf buffer and goes to that
+buffer's place, and the buffer goes where the gate was its only load
+(``flow/cts.tcl``). The upper net then keeps the length that the builder
+gave it, and the gate drives the wire to its macro pin. A gate that the
+builder hung beside other buffers stays where it is.
 
 A trial on release 1.3's placement came before the revision: each of the
 sixteen leaf buffers that drive a macro clock pin was replaced by a gate
 (``make lp-trial``, ``scripts/port_gate_trial.tcl``). On placement
 estimates at ss_100C_1v60 the latest DSPCLK sink, the twiddle table's port 1
 pin, moved from 3.520 to 3.613 ns and the DSPCLK skew from 0.227 to
-0.316 ns. The gate then costs about 0.09 ns more than the buffer it
-replaces, which release 1.3's margin (3.349 ns extracted) covers within the
-limit of 3.5 ns.
+0.316 ns, so a gate costs about 0.09 ns more than the buffer it replaces.
+On revision 0x04's own layout the macro pins arrive at 3.12 to 3.46 ns, and
+the latest sinks are registers: 3.454 ns on SMPCLK and 3.479 ns on DSPCLK,
+within 3.5 ns but 0.13 ns over release 1.3's 3.349 ns, which the revision
+aimed to keep (run 18).
 
 Placement
 ---------
@@ -114,7 +118,10 @@ of the other 195. Revision 0x04 holds ``u_regs`` and ``u_apb`` together for
 global placement, in a band of the west edge 400 um tall centred on the APB
 pins (``flow/settings_lp.tcl``). The placer keeps other cells out of a
 region, so the band is kept small; a first box over the whole span of the
-APB pins pushed the APB slave out and overflowed global routing. Spare cells
+APB pins pushed the APB slave out and overflowed global routing. The clock
+tree stage moves the clock selects to the ``smpclk`` pin, about 500 um from
+the cell that drives their select inputs, and in this placement that
+driver's slew passed 1 ns, so small drivers there take size 4. Spare cells
 are added by release 1.3's plan and checked by the same script.
 
 Verification

@@ -348,6 +348,38 @@ The ``regs`` run's test-mode refusal check now starts its transfer at a
 PCLK fall; at some clock phases the extra ``STATUS`` reads had moved it so
 that ``penable`` rose in the setup cycle.
 
+Revision 0x04, gated SRAM port clocks
+-------------------------------------
+
+Release 2.0 is verified on a copy with the patches of ``eco/``,
+``eco/meco1/`` and ``eco/lp/`` applied (``make lp-src``, under
+``build/lp/src``). The locked bench, its cases and every released patch run
+as they are. Only ``eco/lp/03_tb_id.patch`` touches them, and it changes the
+expected ``ID`` to 0x4443_5204 in the bench, the reset simulation and the
+counter simulation, one line in each.
+
+The port clock monitor (``tests/port_clocks/port_clocks_monitor.sv``) runs
+as a second top beside the bench. For each of the sixteen ports it takes the
+port's enable and the wrapper's test enable at each rising edge of the
+wrapper's clock and counts the rising edges at the macro's clock pin up to
+the next falling edge, which must be exactly one where either was high and
+none elsewhere. Cycles before reset, with the enables unknown, are not
+judged. ``make lp-port-clocks`` runs it on the workload, the half-rate run
+and ``regs``, whose test-mode part shifts with ``scan_en`` high, and every
+port must have run. On the workload the ports are enabled in 0.6% (history
+port 1) to 46.2% (reference bank port 0) of 87,232 cycles. The monitor fails
+on a wrapper whose port 0 gate is held open and on one whose gates ignore
+``scan_en`` (``make lp-port-clocks-faults``); the sign-off bench passes
+both. A gate that takes its enable one cycle late fails the bench, as the
+sign-off's planted fault ``sram_port_gate_late``.
+
+Scan shift through every chain of the final netlist, the rate switch, the
+four-state reset and the counter simulation run on revision 0x04 as they
+did on revision 0x03 (``make signoff``, level ``lp``). Half-rate power is
+compared with full-rate power of the same layout by
+``scripts/power_compare.py``, which fails on four planted reports (half
+above full, half equal to full, another layout, no power figure).
+
 Coverage
 --------
 

@@ -132,6 +132,24 @@ standard-cell area without macros.
      - as runs 14 and 15
      - router 0; KLayout 0
      - 524,268
+   * - ``r17_power_plan``
+     - power of release 1.3 (power check on run 15's block), port duties,
+       prediction and tree trial on run 14's placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 524,268
+   * - ``r18_low_power``
+     - revision 0x04 from synthesis to GDS with spares, whole sign-off of
+       ``dcr_lp`` and ``dcr_lp_half``, recorded
+     - +0.965 / +1.018 sign-off
+     - 0 / 0
+     - +0.035 sign-off
+     - within target at global route
+     - router 0; KLayout 0
+     - 527,657 (16,623 of spares)
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
@@ -140,4 +158,7 @@ in ``clock.png``. ``eco1.png`` shows the cells that the ECO of run 12 added
 and the registers whose logic it replaced. ``r03_mutants`` and
 ``r07_mutants`` record the function sign-off's mutant runs. ``spare.png``
 shows the spare clusters of run 14 on the routed block, and ``meco1.png``
-the six spares that run 15 uses, with their nets.
+the six spares that run 15 uses, with their nets. ``lp_units.png`` shows
+run 18's placement by unit, ``lp_routed.png`` its routed block before the
+spares, and ``lp_spare.png`` its spare clusters with the register file's
+registers in one group.

@@ -27,6 +27,20 @@ dcr_eco1,setup_slack_ns,0.856359
 dcr_eco1,synth_cells,40000
 dcr_eco1,timed_endpoints,39386
 dcr_eco1,wire_length_um,3.18976e+06
+dcr_lp,bench_refresh_dsp_cycles,5602
+dcr_lp,cell_area_um2,527657
+dcr_lp,core_area_um2,5.80851e+06
+dcr_lp,die_area_um2,5.91026e+06
+dcr_lp,excepted_endpoints,932
+dcr_lp,exceptions,18
+dcr_lp,hold_slack_ns,0.034797
+dcr_lp,max_delays_ns,10
+dcr_lp,period_ns,12.5
+dcr_lp,power_mw,75.6658
+dcr_lp,setup_slack_ns,0.964489
+dcr_lp,synth_cells,40057
+dcr_lp,timed_endpoints,39440
+dcr_lp,wire_length_um,3.18523e+06
 dcr_meco1,bench_refresh_dsp_cycles,5602
 dcr_meco1,cell_area_um2,524268
 dcr_meco1,core_area_um2,5.80851e+06
