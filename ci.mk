@@ -35,8 +35,9 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 # The released levels' design description, configurations, own benches
-# and planted faults, as they were signed off for release 1.3. The list is
-# written by make released-digests.
+# and planted faults, held to the digests committed with them. The list is
+# written by make released-digests, and a change of one of these files
+# needs make signoff before it lands.
 RELEASED_FUNCTION_FILES := design.json signoff/dcr.toml signoff/dcr_eco1.toml signoff/dcr_spare.toml \
   signoff/dcr_meco1.toml tests/rate_switch/rate_switch_tb.sv tests/reset_x/reset_x_tb.sv \
   tests/faults/clkgen_half_at_full.patch tests/faults/gearbox_drops_pairs.patch \

@@ -42,12 +42,13 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # SPARE TARGETS
 # The plan (flow/settings_spare.tcl) puts 146 clusters of 17 cells on the
-# block: 2,482 cells and 292 tie nets. Nets rerouted are predicted from the
-# new nets with the ripple of the first ECO (1,309 changed nets for 1,136
-# that its stage routed), 292 x 1.152 = 337.
+# block: 2,482 cells and 292 tie nets. The sign-off's cells_added leaves the
+# 292 spare diodes out, so the plan's count without them, 2,190, bounds it.
+# Nets rerouted are predicted from the new nets with the ripple of the first
+# ECO (1,309 changed nets for 1,136 that its stage routed), 292 x 1.152 = 337.
 [[goal]]
 figure = "cells_added"
-max = 2482
+max = 2190
 
 [[goal]]
 figure = "cells_moved"
