@@ -50,7 +50,7 @@ HANDOFF_SDC_MODES := $(HANDOFF_MODES) capture
 HANDOFF_CHECKS := slack,power,ir
 HANDOFF_SIGNOFF := $(HANDOFF)/signoff
 
-.PHONY: handoff handoff-views handoff-reports handoff-clock handoff-scan handoff-liberty handoff-check-faults
+.PHONY: handoff handoff-views handoff-reports handoff-power handoff-clock handoff-scan handoff-liberty handoff-check-faults
 
 # VIEWS
 # Every view but the GDS comes from flow/views.tcl: the netlists with the
@@ -90,6 +90,16 @@ $(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_GDS) $(HANDOFF_DB) $(wildcard signoff/
 handoff-reports: $(HANDOFF_SIGNOFF)/report.json scripts/handoff_signoff.py
 	python3 scripts/handoff_signoff.py --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) \
 	  --modes "$(HANDOFF_MODES)" --corners "$(VIEW_CORNERS)"
+
+# POWER IN THE MODEL
+# The model of the power check's corner carries the workload's power from
+# the delivery's own sign-off run: the leakage, and the rest as energy per
+# smpclk cycle. The models of the other corners carry timing alone.
+HANDOFF_POWER_CORNER := tt_025C_1v80
+
+handoff-power: handoff-views $(HANDOFF_SIGNOFF)/report.json scripts/liberty_power.py
+	python3 scripts/liberty_power.py --lib $(HANDOFF_VIEW_DIR)/dcr_$(HANDOFF_POWER_CORNER).lib \
+	  --report $(HANDOFF_SIGNOFF)/report.json --clock smpclk --out $(HANDOFF)/lib/dcr_$(HANDOFF_POWER_CORNER).lib
 
 # CLOCK REPORT
 # The report is delivered with its verdicts, the slow corner's insertion miss
@@ -217,7 +227,7 @@ HANDOFF_MADE_BY := \
   'gds=$(HANDOFF_GDS_STEP) (flow/gds.py), copied from $(HANDOFF_VIEW_DIR) by make handoff-views' \
   'lef=$(HANDOFF_VIEWS_STEP), VIEW_PART=abstract (flow/views.tcl)' \
   'netlist=$(HANDOFF_VIEWS_STEP), VIEW_PART=abstract (flow/views.tcl)' \
-  'lib=$(HANDOFF_VIEWS_STEP), VIEW_PART=<corner> (flow/views.tcl)' \
+  'lib=$(HANDOFF_VIEWS_STEP), VIEW_PART=<corner> (flow/views.tcl); power at $(HANDOFF_POWER_CORNER) by make handoff-power (scripts/liberty_power.py)' \
   'spef=$(HANDOFF_VIEWS_STEP), VIEW_PART=<corner> (flow/views.tcl)' \
   'sdc=$(HANDOFF_VIEWS_STEP), VIEW_PART=ss_100C_1v60 (flow/views.tcl)' \
   'signoff.log=signoff run signoff/$(HANDOFF_LEVEL).toml --only $(HANDOFF_CHECKS) (make handoff)' \
@@ -228,6 +238,6 @@ HANDOFF_MADE_BY := \
   'scan=make handoff-scan (scripts/scan_chains.tcl)' \
   'liberty_check=make handoff-liberty (scripts/liberty_check.tcl)'
 
-handoff: handoff-views handoff-reports handoff-clock handoff-scan handoff-liberty
+handoff: handoff-views handoff-reports handoff-power handoff-clock handoff-scan handoff-liberty
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv $(HANDOFF_MADE_BY)
 	@sed -n 1,2p $(HANDOFF)/MANIFEST.tsv
