@@ -31,7 +31,29 @@ branch fell from 158 to 107 buffers (2.65 to 2.50 mW), since the macro pins
 now sit behind their gates. The sixteen port gates draw 0.11 mW together.
 The figures rest on the SRAMs' typical views and are estimates.
 
-Half-rate power is in the section *Half-rate configuration* below.
+Half-rate configuration
+-----------------------
+
+``dcr_lp_half`` signs off the same layout with its power in mode ``half`` on
+the bench's half-rate run (2.81 ms, DSPCLK at 40 MHz): 61.07 mW, of which
+40.00 mW is the macros' allowance, 3.99 mW the SRAMs' Liberty power
+(predicted 4.05 mW) and 17.08 mW the standard cells (predicted about
+17.9 mW). The units on SMPCLK keep their full-rate power (results 2.68 mW,
+capture 4.19 mW, gearbox 1.21 mW), and those on DSPCLK fall to about half
+(the two engines 9.39 to 3.94 mW, the sequencer 1.76 to 0.88 mW).
+``scripts/power_compare.py`` reads both sign-off reports, requires the same
+DEF and GDS among their inputs, and passes with half-rate power below
+full-rate power; it fails on four planted reports
+(``make lp-power-compare-faults``)::
+
+   full rate (dcr_lp): 75.67 mW
+   half rate (dcr_lp_half): 61.07 mW
+   PASS half-rate power is 14.60 mW (19.3 %) below full rate, same layout
+
+``dcr_lp_half`` gives ``SIGNOFF PASS`` with 30 checks (it has no planted
+fault of its own)::
+
+   SIGNOFF PASS dcr_lp_half: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Layouts and attempts
 --------------------
@@ -174,6 +196,14 @@ half-rate and register runs, and its two planted faults. The scan-enable
 check of the tree stage was seen to fail on the tree database with one
 port gate's test enable moved to a tie cell (FLW-25).
 
+The sign-off of ``dcr_lp`` in the tree (commit bfe3631's layout, the
+record written by that run)::
+
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       1 of 1 items passed (sram_port_gate_late fails the bench)
+   SIGNOFF PASS dcr_lp: 31 passed; not applicable: rebuilt, levels, record
+
 Frozen lines of the sign-off against ``build/spare/final/dcr.def`` (pins,
 pin order and outline)::
 
@@ -188,3 +218,22 @@ settings. Their routed DEFs equal those built from release 1.3's commit on
 this machine byte for byte (sha256 of ``build/final/dcr.def`` 4c00b192...,
 ``build/eco1/final/dcr.def`` d00602af..., ``build/spare/final/dcr.def``
 1f9c62eb..., ``build/meco1/final/dcr.def`` a5ff68a9...).
+
+Hand-off
+--------
+
+``make handoff`` built release 2.0's delivery under ``build/handoff-2.0``:
+its Liberty lies within 0.034 ns of the block's flat timing at every corner
+and mode (9 models, worst +0.0331 ns at ``scan_out[7]`` in half mode at ss),
+the scan chains of the delivered netlist follow the chain list (16 chains),
+and the typical model carries the workload's power (125.6 uW of leakage and
+944.3 pJ per ``smpclk`` cycle). ``make handoff-check-faults`` passed: a setup
+arc of ``dig_valid`` moved by 0.2 ns and a dropped hold arc fail the Liberty
+check, and two swapped flops of chain 3 fail the scan check.
+
+Not run
+-------
+
+``make signoff`` over all six configurations from a clean clone, which
+signs off the release, was not run in this session. The clean-clone
+``make ci`` of the branch passed (11 steps in 7 minutes).

@@ -41,6 +41,20 @@ dcr_lp,setup_slack_ns,0.964489
 dcr_lp,synth_cells,40057
 dcr_lp,timed_endpoints,39440
 dcr_lp,wire_length_um,3.18523e+06
+dcr_lp_half,bench_refresh_dsp_cycles,5598
+dcr_lp_half,cell_area_um2,527657
+dcr_lp_half,core_area_um2,5.80851e+06
+dcr_lp_half,die_area_um2,5.91026e+06
+dcr_lp_half,excepted_endpoints,932
+dcr_lp_half,exceptions,18
+dcr_lp_half,hold_slack_ns,0.034797
+dcr_lp_half,max_delays_ns,10
+dcr_lp_half,period_ns,12.5
+dcr_lp_half,power_mw,61.0673
+dcr_lp_half,setup_slack_ns,0.964489
+dcr_lp_half,synth_cells,40057
+dcr_lp_half,timed_endpoints,39440
+dcr_lp_half,wire_length_um,3.18523e+06
 dcr_meco1,bench_refresh_dsp_cycles,5602
 dcr_meco1,cell_area_um2,524268
 dcr_meco1,core_area_um2,5.80851e+06

@@ -8,7 +8,46 @@ two radix-2 FFT engines, corrects and coherently averages 256 comb lines,
 fits line phase against frequency and returns one 64-bit-beat distance record
 per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
-![routed block](runs/routed.png)
+![routed block](runs/lp_routed.png)
+
+## Release 2.0
+
+Release 2.0 is a new base of the block for the next mask set, revision 0x04:
+revision 0x03's function, outline, pins and pin order with a clock gate on
+every SRAM port, so that a port sees a clock edge only in a cycle in which it
+is accessed, and `ID` 0x4443_5204 (`doc/low_power.rst`). The SRAM views
+charge every clock edge, selected or not, so release 1.3's macros drew
+32.86 mW of their 99.12 mW whatever they did. Release 1.3 was measured by
+unit, macro and clock branch, and the saving predicted, before the RTL was
+changed (`runs/r17_power_plan.rst`). The block was implemented again from
+synthesis in `build/lp` by the same stages (level `dcr_lp`), with the
+register file and the APB slave placed as one group, the port gates in
+their leaf buffers' places in the tree, and spare cells by release 1.3's
+plan (`runs/r18_low_power.rst`, pictures `runs/lp_units.png`,
+`runs/lp_spare.png`).
+
+| figure | release 1.3 | release 2.0 |
+| --- | --- | --- |
+| power, full-rate workload (`power_mw`, tt_025C_1v80) | 99.12 mW | 75.67 mW (predicted 75.78) |
+| SRAM Liberty power on that workload | 32.86 mW | 9.40 mW |
+| power, half-rate run (level `dcr_lp_half`) | not measured | 61.07 mW (3.99 mW of it in the SRAMs) |
+
+The sign-off command gives `SIGNOFF PASS` at `dcr_lp` in the tree (31
+checks, lock, frozen outline and pins, the planted late-enable fault and the
+record included), and every own script passes on it: scan shift, rate
+switch, four-state reset, counter simulation, the port clock simulation and
+its planted faults, the spare check, the clock report and the floorplan
+check. `dcr_lp_half`, the same layout with its power run in half-rate mode,
+gives `SIGNOFF PASS` (30 checks), and `scripts/power_compare.py` shows its
+power 14.60 mW below `dcr_lp`'s. Releases 1.1 to 1.3 still rebuild to the same routed DEFs
+after the flow's changes.
+
+Release 2.0 is **not yet signed off**: `make signoff`, which now rebuilds
+and signs off all six configurations, has not been run from a clean clone of
+the release commit. One target of the revision is missed and listed in
+`tb/pending`: clock insertion at ss is 3.454 ns (SMPCLK) and 3.479 ns
+(DSPCLK), within the specification's 3.5 ns but over release 1.3's 3.349 ns,
+which the revision was to keep, after three attempts (run 18).
 
 ## Release 1.3
 
@@ -42,7 +81,8 @@ levels from an empty build folder: `SIGNOFF PASS` at `dcr`, `dcr_eco1`,
 `dcr_spare` and `dcr_meco1` (31 checks each, lock and record included), and
 every own script passes at each level. 37 steps passed, 0 failed, in 112
 minutes, and the four routed DEFs equal those of the tree
-(`runs/r16_release.rst`). Nothing is open.
+(`runs/r16_release.rst`). The planted-fault check of its hand-off
+(`make handoff-check-faults RELEASE=1.3`) was not run.
 
 ## Release 1.2
 
@@ -88,32 +128,38 @@ commit.
 ## Targets and results
 
 Release 1.1's figures come from run 11, the sign-off of commit b2b13c6,
-release 1.2's from run 12, the sign-off of level `dcr_eco1`, and release
-1.3's from run 15, the sign-off of level `dcr_meco1` in the tree
+release 1.2's from run 12, the sign-off of level `dcr_eco1`, release 1.3's
+from run 15, the sign-off of level `dcr_meco1` in the tree, and release
+2.0's from run 18, the sign-off of level `dcr_lp` in the tree
 (`runs/README.rst`), unless another run is named.
 
-| target (the specification's) | release 1.1 | release 1.2 | release 1.3 | source |
-| --- | --- | --- | --- | --- |
-| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | the same | bench |
-| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | the same | bench runs `offset*` |
-| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | +0.856, +1.527, +14.376 ns | sign-off |
-| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | +0.051 ns; +0.107 ns | sign-off |
-| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the same | the flow's own timing |
-| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | 3.318 and 3.349 ns at the slow corner | clock report |
-| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | 0.155 and 0.143 ns | clock report |
-| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | the same floorplan | floorplan check |
-| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | the same, met5 and via4 unchanged by the change | sign-off |
-| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | 0.231% worst | sign-off |
-| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | the same on revision 0x03 | rate-switch simulation |
+| target (the specification's) | release 1.1 | release 1.2 | release 1.3 | release 2.0 | source |
+| --- | --- | --- | --- | --- | --- |
+| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | the same | the same | bench |
+| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | the same | the same | bench runs `offset*` |
+| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | +0.856, +1.527, +14.376 ns | +0.965, +1.018, +13.093 ns | sign-off |
+| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | +0.051 ns; +0.107 ns | +0.035 ns; +0.117 ns | sign-off |
+| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the same | setup +0.939 ns, hold +0.127 ns | the flow's own timing |
+| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | 3.318 and 3.349 ns at the slow corner | 3.454 and 3.479 ns; 1.88 / 1.87 ns; 1.25 / 1.25 ns | clock report |
+| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | 0.155 and 0.143 ns | 0.358 and 0.322 ns | clock report |
+| starting utilization 44%, 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | the same floorplan | 43.94%, the same core, pins and pin order | floorplan check, frozen check |
+| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | the same, met5 and via4 unchanged by the change | met; routing, antennas, DRC and LVS pass | sign-off |
+| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | 0.231% worst | 0.152% VDD, 0.160% VSS (2.73 and 2.88 mV) | sign-off |
+| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | the same on revision 0x03 | the same on revision 0x04 | rate-switch simulation |
 
 Power on the full-rate workload is 99.08 mW (release 1.1), 99.12 mW
-(release 1.2) and 99.12 mW (release 1.3) at tt_025C_1v80, 72.9 mW of it in
-the SRAMs (typical views, so an estimate). Clock pins see at most 0.118 ns
-(0.121 ns) of slew at the typical corner. Coverage is 99.7% of lines and
-99.6% of branches at every level; mutants 28 of 30 and 20 of 20 are caught
-at every level. Release 1.3's half-mode setup slack fell from +1.958 to
-+1.527 ns because the new `ID` term lies on the payload crossing into
-`rsp_rdata[0]` (run 15).
+(release 1.2), 99.12 mW (release 1.3) and 75.67 mW (release 2.0) at
+tt_025C_1v80, of which the SRAMs' Liberty power is 32.9 mW in releases 1.1
+to 1.3 and 9.40 mW in release 2.0, and every level adds the specification's
+5 mW for each of the eight macros (typical SRAM views, so an estimate).
+Clock pins see at most 0.118 ns (0.121 ns) of slew at the typical corner,
+0.117 ns in release 2.0. Coverage is 99.7% of lines and 99.6% of branches at
+every level; mutants 28 of 30 and 20 of 20 are caught at every level.
+Release 1.3's half-mode setup slack fell from +1.958 to +1.527 ns because
+the new `ID` term lies on the payload crossing into `rsp_rdata[0]` (run 15).
+In release 2.0 the worst path of both rate modes is the history's read data
+into the register file, whose registers now lie in one group in the west
+band (run 18).
 
 ## What is closed and what is open
 
@@ -132,9 +178,35 @@ release 1.3 the spare stage and the metal-only stage, their frozen checks
 and goals, the spare check and its planted faults, the equivalence of the
 reconnected netlist with revision 0x03's synthesis and RTL, the bench with
 the 0x03 cases, and the counter simulation with its answer-held assertion
-pass. Nothing is open.
+pass. For release 2.0 the whole sign-off of `dcr_lp` and `dcr_lp_half` in
+the tree, the port clock simulation and its planted faults, the planted
+late-enable fault of the bench, the power comparison and its planted
+reports, and the hand-off with its planted-fault check pass.
+
+Open:
+
+- Release 2.0 has not been signed off from a clean clone: `make signoff`
+  over all six configurations (`dcr`, `dcr_eco1`, `dcr_spare`, `dcr_meco1`,
+  `dcr_lp`, `dcr_lp_half`) has not been run, so there is no run 19 yet.
+- Revision 0x04's clock insertion at ss, 3.454 / 3.479 ns, is over release
+  1.3's 3.349 ns, which the revision aimed to keep (`tb/pending`,
+  `lp_clock_insertion`).
+- `make handoff-check-faults` has not been run for release 1.3's delivery.
 
 Known weaknesses:
+
+- Revision 0x04's plan predicted power (75.78 mW, measured 75.67 mW) but
+  gave no figure for timing, only that it would stay within the tree's
+  spread; the worst setup path moved to the history's read data into the
+  register file (+0.965 ns full, +1.018 ns half), and DSPCLK skew rose from
+  0.155 to 0.358 ns.
+- The port gates are checked against the SRAMs' functional model. A real
+  macro whose clock stops after a read may not hold its output as the model
+  does, since its timing view gives no output hold, and a reset that asserts
+  inside a gate's setup window is neither timed nor simulated.
+- The SRAM saving rests on the views' per-edge energy and the workload's
+  port duties; on a steady 10 kHz schedule the saving is smaller (about
+  15 mW by the plan's estimate, not measured).
 
 - Revision 0x02 has corners that the handshake cannot avoid, named in
   `doc/interface.rst` (Error counters): `presetn` while `pready` is high for
@@ -180,9 +252,10 @@ Known weaknesses:
 - The spare mix has no flop, so a later fix that needs state costs base
   layers. The clusters beside the register file are the only ones with
   double sets; a fix elsewhere has one cluster within about 150 um.
-- The register file's registers still lie in two groups 1.2 mm apart;
-  revision 0x03 needed no wire between them because revision 0x02's ECO had
-  brought the all-ones test of `overruns_r` to the west group.
+- In releases 1.1 to 1.3 the register file's registers lie in two groups
+  1.2 mm apart; revision 0x03 needed no wire between them because revision
+  0x02's ECO had brought the all-ones test of `overruns_r` to the west
+  group. Release 2.0 places them in one group.
 - DRC and LVS take the SRAMs as black boxes, and their timing and power
   rest on the kit's typical views, so those figures are estimates.
 - Slow-corner insertion has 0.15 ns of margin, and the tree is sensitive to
@@ -208,10 +281,14 @@ Known weaknesses:
 
 ## Hand-off
 
-`make handoff` (`handoff.mk`) builds release 1.3's delivery under
-`build/handoff-1.3` from the metal-only change's routed block, and
-`make handoff RELEASE=1.2` or `RELEASE=1.1` an earlier release's under
-`build/handoff-1.2` or `build/handoff-1.1`. Each
+`make handoff` (`handoff.mk`) builds release 2.0's delivery under
+`build/handoff-2.0` from the low-power base's routed block with its spares,
+and `make handoff RELEASE=1.3`, `RELEASE=1.2` or `RELEASE=1.1` an earlier
+release's under `build/handoff-1.3`, `build/handoff-1.2` or
+`build/handoff-1.1`. Release 2.0's Liberty lies within 0.034 ns of the
+block's flat timing at every corner and mode, its Liberty carries the new
+power, and `make handoff-check-faults` passes on it (a shifted and a
+dropped arc, two swapped chain flops; run 18). Each
 holds: GDS, abstract LEF, Liberty at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (and a shift-mode model at each), the netlist with and without
 power pins, SPEF at each corner, the SDC of each mode written from the routed
@@ -223,15 +300,15 @@ reads.
 
 | folder | content |
 | --- | --- |
-| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), verification (`verification.rst`), integration notes and the design review |
+| `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), verification (`verification.rst`), spare cells (`spares.rst`), the low-power revision (`low_power.rst`), integration notes and the design review |
 | `rtl/` | the RTL of release 1.1, which the lock holds, one module per file; SRAMs, clock gates, clock selects and synchronizers behind wrappers |
 | `model/` | the bit-exact reference model, the case generator and its self-checks |
 | `tb/`, `tests/` | the self-checking testbench, SRAM and cell models for simulation, test cases, the rate-switch, reset and scan shift simulations, planted faults |
 | `constraints/` | the SDC for the modes `full`, `half` and `shift`, and the flow's `capture` mode |
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
 | `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks, the ECO plans, the spare placement and check, and the layout pictures |
-| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src` |
-| `signoff/` | the sign-off configurations of the four levels and the specification's locked limits |
+| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src`; `eco/lp/` revision 0x04's, applied after both under `build/lp/src` |
+| `signoff/` | the sign-off configurations of the six levels and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
