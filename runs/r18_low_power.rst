@@ -230,10 +230,16 @@ and the typical model carries the workload's power (125.6 uW of leakage and
 944.3 pJ per ``smpclk`` cycle). ``make handoff-check-faults`` passed: a setup
 arc of ``dig_valid`` moved by 0.2 ns and a dropped hold arc fail the Liberty
 check, and two swapped flops of chain 3 fail the scan check.
+``make handoff RELEASE=1.3`` and ``make handoff-check-faults RELEASE=1.3``,
+which run 16 had left out, were run on release 1.3's delivery rebuilt in the
+tree with the changed stage scripts (the same four routed DEFs): the
+Liberty lies within 0.026 ns of the flat timing at every corner and mode,
+and all three planted faults are caught.
 
 Not run
 -------
 
 ``make signoff`` over all six configurations from a clean clone, which
-signs off the release, was not run in this session. The clean-clone
-``make ci`` of the branch passed (11 steps in 7 minutes).
+signs off the release, was not run. The clean-clone CI (``.ci/run``,
+empty build folder and ``HOME``) of commit 18dc06a passed 11 of 11 steps in
+5 min 20 s.

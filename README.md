@@ -82,7 +82,8 @@ levels from an empty build folder: `SIGNOFF PASS` at `dcr`, `dcr_eco1`,
 every own script passes at each level. 37 steps passed, 0 failed, in 112
 minutes, and the four routed DEFs equal those of the tree
 (`runs/r16_release.rst`). The planted-fault check of its hand-off
-(`make handoff-check-faults RELEASE=1.3`) was not run.
+(`make handoff-check-faults RELEASE=1.3`), which run 16 had not run, passed
+later on the rebuilt delivery (run 18).
 
 ## Release 1.2
 
@@ -191,7 +192,6 @@ Open:
 - Revision 0x04's clock insertion at ss, 3.454 / 3.479 ns, is over release
   1.3's 3.349 ns, which the revision aimed to keep (`tb/pending`,
   `lp_clock_insertion`).
-- `make handoff-check-faults` has not been run for release 1.3's delivery.
 
 Known weaknesses:
 
