@@ -127,15 +127,18 @@ gates: six took the place of their leaf buffer, five moved up beside a
 leaf buffer that kept other loads, and five stayed on nets that also drive
 buffers.
 
-Timing of the sign-off (5% OCV, extracted), worst slack by mode:
+Timing of the sign-off (5% OCV, extracted), worst slack by mode and corner
+(setup / hold in ns, from the figures of ``build/signoff/dcr_lp/report.json``;
+``dcr_lp_half`` reports the same figures, since its layout and timing inputs
+are the same):
 
-=====  ===========================  =========================
-mode   setup at ss_100C_1v60 (ns)   hold at ff_n40C_1v95 (ns)
-=====  ===========================  =========================
-full   +0.965                       +0.117
-half   +1.018                       +0.117
-shift  +13.093                      +0.035
-=====  ===========================  =========================
+=====  ==================  ==================  ==================
+mode   ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
+=====  ==================  ==================  ==================
+full   +0.965 / +0.469     +3.052 / +0.239     +3.979 / +0.117
+half   +1.018 / +0.469     +3.082 / +0.239     +3.999 / +0.117
+shift  +13.093 / +0.163    +15.552 / +0.087    +16.614 / +0.035
+=====  ==================  ==================  ==================
 
 Five worst setup paths at ss, full mode::
 
