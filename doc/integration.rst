@@ -27,7 +27,8 @@ insertion and power of releases 1.1 to 1.3 are within a few picoseconds and
 the releases apart from outside, so software that reads the counters must
 check it. Release 2.0 carries revision 0x04, revision 0x03's function on a
 new base for the next mask set with a clock gate on every SRAM port
-(*Low-power revision*, ``runs/r18_low_power.rst``). It keeps release 1.3's
+(*Low-power revision*, ``runs/r18_low_power.rst``), signed off from a
+clean clone in ``runs/r19_release.rst``. It keeps release 1.3's
 outline, pins and pin order, so it drops into the same place of the chip,
 and draws 75.67 mW on the full-rate workload against 99.12 mW. Its clock
 insertion at the slow corner is 3.454 ns (SMPCLK) and 3.479 ns (DSPCLK),

@@ -150,6 +150,14 @@ standard-cell area without macros.
      - within target at global route
      - router 0; KLayout 0
      - 527,657 (16,623 of spares)
+   * - ``r19_release``
+     - clean-clone ``make signoff`` of all six configurations, release 2.0
+     - as runs 11 to 15 and 18 (the same DEFs)
+     - 0 / 0
+     - +0.035 sign-off (``dcr_lp``)
+     - as runs 14, 15 and 18
+     - router 0; KLayout 0
+     - 527,657 (``dcr_lp``)
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

@@ -243,6 +243,7 @@ Not run
 -------
 
 ``make signoff`` over all six configurations from a clean clone, which
-signs off the release, was not run. The clean-clone CI (``.ci/run``,
+signs off the release, was not run in this run; run 19 ran it on commit
+c655530. The clean-clone CI (``.ci/run``,
 empty build folder and ``HOME``) of commit 18dc06a passed 11 of 11 steps in
 5 min 20 s.

@@ -42,12 +42,18 @@ gives `SIGNOFF PASS` (30 checks), and `scripts/power_compare.py` shows its
 power 14.60 mW below `dcr_lp`'s. Releases 1.1 to 1.3 still rebuild to the same routed DEFs
 after the flow's changes.
 
-Release 2.0 is **not yet signed off**: `make signoff`, which now rebuilds
-and signs off all six configurations, has not been run from a clean clone of
-the release commit. One target of the revision is missed and listed in
-`tb/pending`: clock insertion at ss is 3.454 ns (SMPCLK) and 3.479 ns
-(DSPCLK), within the specification's 3.5 ns but over release 1.3's 3.349 ns,
-which the revision was to keep, after three attempts (run 18).
+Release 2.0 is **signed off**. A clean clone of commit c655530, with the
+locked specification beside it, ran `make signoff`, which rebuilt all six
+configurations from an empty build folder and `HOME`: `SIGNOFF PASS` at
+`dcr`, `dcr_eco1`, `dcr_spare`, `dcr_meco1` and `dcr_lp_half` (31 checks
+each) and at `dcr_lp` (32 checks: lock, frozen outline and pins, goals, the
+planted late-enable fault and the record included), and every own script
+passes at each level. 54 steps passed, 0 failed, in 188 minutes, and the six
+routed DEFs equal those of the tree (`runs/r19_release.rst`). One target of
+the revision is missed and listed in `tb/pending`: clock insertion at ss is
+3.454 ns (SMPCLK) and 3.479 ns (DSPCLK), within the specification's 3.5 ns
+but over release 1.3's 3.349 ns, which the revision was to keep, after three
+attempts (run 18).
 
 ## Release 1.3
 
@@ -179,16 +185,14 @@ release 1.3 the spare stage and the metal-only stage, their frozen checks
 and goals, the spare check and its planted faults, the equivalence of the
 reconnected netlist with revision 0x03's synthesis and RTL, the bench with
 the 0x03 cases, and the counter simulation with its answer-held assertion
-pass. For release 2.0 the whole sign-off of `dcr_lp` and `dcr_lp_half` in
-the tree, the port clock simulation and its planted faults, the planted
+pass. For release 2.0 the whole sign-off of `dcr_lp` and `dcr_lp_half`, in
+the tree and from a clean clone with the four older levels (run 19), the
+port clock simulation and its planted faults, the planted
 late-enable fault of the bench, the power comparison and its planted
 reports, and the hand-off with its planted-fault check pass.
 
 Open:
 
-- Release 2.0 has not been signed off from a clean clone: `make signoff`
-  over all six configurations (`dcr`, `dcr_eco1`, `dcr_spare`, `dcr_meco1`,
-  `dcr_lp`, `dcr_lp_half`) has not been run, so there is no run 19 yet.
 - Revision 0x04's clock insertion at ss, 3.454 / 3.479 ns, is over release
   1.3's 3.349 ns, which the revision aimed to keep (`tb/pending`,
   `lp_clock_insertion`).
