@@ -231,3 +231,30 @@ define scan_shift_sim
 	@grep -E '^(shift|load|capture): ' $(3)/scan_shift.log
 	@grep '^SCAN SHIFT PASS' $(3)/scan_shift.log
 endef
+
+# RELEASED LAYOUTS
+# The routed DEFs of the released levels must be those of their release
+# runs. The recorded tool versions are compared too, so that a difference
+# names its likely cause.
+RELEASED_DEFS := tools/released_defs.sha256
+
+.PHONY: released-defs
+released-defs:
+	@status=0; \
+	for tool in "synthesis:$(SYNTH)" "layout:$(PNR)"; do \
+	  step=$${tool%%:*}; now=$$($${tool#*:} --version 2>&1 | head -n 1); \
+	  recorded=$$(sed -n "s/^# $$step: //p" $(RELEASED_DEFS)); \
+	  if [ -z "$$recorded" ]; then echo "FAIL $$step: no version recorded"; status=1; \
+	  elif [ "$$now" = "$$recorded" ]; then echo "PASS $$step: $$now"; \
+	  else echo "FAIL $$step: $$now, recorded $$recorded"; status=1; fi; \
+	done; \
+	count=0; \
+	while read -r digest file; do \
+	  count=$$((count + 1)); \
+	  if [ ! -f "$$file" ]; then echo "FAIL $$file: missing"; status=1; continue; fi; \
+	  now=$$(sha256sum "$$file" | cut -c1-64); \
+	  if [ "$$now" = "$$digest" ]; then echo "PASS $$file: $$digest"; \
+	  else echo "FAIL $$file: $$now, recorded $$digest"; status=1; fi; \
+	done < <(grep -v '^#' $(RELEASED_DEFS)); \
+	test $$count -eq 5 || { echo "FAIL: $$count digests recorded, 5 expected"; status=1; }; \
+	exit $$status
