@@ -13,9 +13,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # build is a link into the machine's cache, where long results outlive the
-# work tree; it is made before anything writes into it.
-ifeq ($(wildcard $(BUILD)),)
-$(shell mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD))
+# work tree; it is made before anything writes into it. A level's own folder
+# under it (BUILD=build/lp and others) is an ordinary folder.
+ifeq ($(wildcard build),)
+$(shell mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) build)
 endif
 
 # TOOLS
@@ -58,7 +59,8 @@ define run_stage
 	  || { tail -n 25 $(BUILD)/$(1)/$(1).log; echo "$(1): failed" >&2; exit 1; }
 endef
 
-FLOW_COMMON := flow/settings.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+FLOW_EXTRA ?=
+FLOW_COMMON := flow/settings.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl) $(FLOW_EXTRA)
 SCAN_SCRIPTS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 FORCE:
@@ -86,7 +88,7 @@ $(BUILD)/pdn/dcr.odb: $(BUILD)/pdn/inputs.sha
 pdn: $(BUILD)/pdn/dcr.odb
 
 # PLACEMENT
-$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/dcr.odb flow/place.tcl flow/settings_place.tcl flow/settings_floorplan.tcl \
+$(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/dcr.odb flow/place.tcl flow/unit_labels.tcl flow/settings_place.tcl flow/settings_floorplan.tcl \
   $(FLOW_COMMON) $(SCAN_SCRIPTS) $(SDC_INPUTS) $(LAYOUT_LIBS)
 	$(inputs_hash)
 
@@ -439,6 +441,7 @@ include eco1.mk
 include spare.mk
 include meco1.mk
 include lp.mk
+include compact.mk
 include handoff.mk
 
 # The levels in order, each built from the one before it.

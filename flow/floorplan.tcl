@@ -178,6 +178,22 @@ if {$channel_blockages} {
   }
 }
 
+# ENGINE BANDS
+# Where the variant asks for it, the bands between the bank rows and the
+# middle rows are closed to the placer like the channels, and carry only
+# routes and repair buffers.
+if {$band_blockages} {
+  set middle_top [expr {max($upper_y + $bank_height, $upper_y + $average_height)}]
+  set middle_bottom [expr {min($lower_y, $average_lower_y)}]
+  set band_x1 [expr {$west_x - $macro_channel}]
+  foreach band [list \
+    [list $band_x1 [expr {$middle_top + $macro_channel}] $core_ux [expr {$north_y - $macro_channel}]] \
+    [list $band_x1 [expr {$south_y + $bank_height + $macro_channel}] $core_ux [expr {$middle_bottom - $macro_channel}]]] {
+    create_blockage -region $band -soft
+    puts [format "engine bands: (%.0f %.0f) to (%.0f %.0f) um closed to the placer" {*}$band]
+  }
+}
+
 # PINS
 place_block_pins
 

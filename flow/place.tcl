@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 if {[llength $average_boxes] != 2} {
   utl::error FLW 61 "expected two average banks, found [llength $average_boxes]"
 }
-set region_x1 [expr {$core_lx + $west_band}]
+set region_x1 [expr {$core_lx + $west_band - $correct_region_west_inset}]
 set region_x2 [expr {min([ord::dbu_to_microns [[lindex $average_boxes 0] xMin]], \
   [ord::dbu_to_microns [[lindex $average_boxes 1] xMin]]) - $macro_channel}]
 set region_y1 [expr {min([ord::dbu_to_microns [[lindex $average_boxes 0] yMin]], \
@@ -37,67 +37,9 @@ set region_y1 [expr {min([ord::dbu_to_microns [[lindex $average_boxes 0] yMin]],
 set region_y2 [expr {max([ord::dbu_to_microns [[lindex $average_boxes 0] yMax]], \
   [ord::dbu_to_microns [[lindex $average_boxes 1] yMax]])}]
 
-# Only registers and clock gates keep their unit's name after synthesis.
-# Every other cell takes the unit that most of its neighbours on small nets
-# belong to, round by round.
-set unit [dict create]
-set unnamed {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  if {[regexp {^(u_fft\.u_engine_[^.]+|[^.]+)\.} [$inst getName] -> name]} {
-    dict set unit $inst $name
-  } else {
-    lappend unnamed $inst
-  }
-}
-set neighbours [dict create]
-foreach inst $unnamed {
-  set list {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $unit_label_net_limit} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend list [$other getInst]
-      }
-    }
-  }
-  dict set neighbours $inst $list
-}
-for {set round 1} {$round <= $unit_label_rounds} {incr round} {
-  set changed 0
-  foreach inst $unnamed {
-    set votes [dict create]
-    foreach other [dict get $neighbours $inst] {
-      if {[dict exists $unit $other]} {
-        dict incr votes [dict get $unit $other]
-      }
-    }
-    if {![dict size $votes]} {
-      continue
-    }
-    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    if {![dict exists $unit $inst] || [dict get $unit $inst] ne $best} {
-      dict set unit $inst $best
-      incr changed
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-
-set labelled 0
-foreach inst $unnamed {
-  if {[dict exists $unit $inst]} {
-    incr labelled
-  }
-}
+source $flow_dir/unit_labels.tcl
+set unit [unit_labels $block $unit_label_net_limit $unit_label_rounds]
+lassign $unit_labels_counts labelled unnamed_count round
 
 set region [odb::dbRegion_create $block correct_region]
 $region setRegionType EXCLUSIVE
@@ -114,7 +56,7 @@ dict for {inst name} $unit {
 puts [format "correction region: %d cells, %.0f um2 in (%.0f %.0f) to (%.0f %.0f) um, %.0f %% full; %d of %d unnamed cells labelled in %d rounds" \
   [llength [$group getInsts]] $region_area $region_x1 $region_y1 $region_x2 $region_y2 \
   [expr {100.0 * $region_area / (($region_x2 - $region_x1) * ($region_y2 - $region_y1))}] \
-  $labelled [llength $unnamed] [expr {min($round, $unit_label_rounds)}]]
+  $labelled $unnamed_count $round]
 
 # REGISTER FILE REGION
 # Only where the flow's variant asks for it.

@@ -125,7 +125,16 @@ proc scan_scripts_ready {} {
 
 # FLOW VARIANT
 # A later base of the block adds its own settings, which the stages read
-# only where they are defined.
+# only where they are defined. A variant that changes a stage's settings
+# lists them in variant_settings(<stage>), and that stage's settings file
+# applies them after its own.
+proc apply_variant_settings {part} {
+  if {[info exists ::variant_settings($part)]} {
+    foreach {name value} $::variant_settings($part) {
+      set ::$name $value
+    }
+  }
+}
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
   source $flow_dir/settings_$::env(FLOW_VARIANT).tcl
 }

@@ -248,3 +248,6 @@ proc check_scan_enable_tree {} {
 # The clock gate of each SRAM port, found by name. Only revision 0x04 and
 # later have them.
 set port_gate_pattern {u_*.u_gate_p[01].u_cell}
+
+# VARIANT
+apply_variant_settings cts

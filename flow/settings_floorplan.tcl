@@ -23,6 +23,7 @@ set macro_keepout 10.0
 # Left open, the channels fill with cells and global routing overflows at
 # their mouths, so soft blockages close them to the placer.
 set channel_blockages 1
+set band_blockages 0
 
 # Port 0 (data in and out, 72 pins) faces the logic that the macro serves.
 # Mirrored about the x axis (MX), a macro has its port 0 pins on top.
@@ -36,3 +37,6 @@ set macro_orientation [dict create \
 set west_pin_layer met3
 set south_pin_layer met2
 set pin_corner_margin 20.0
+
+# VARIANT
+apply_variant_settings floorplan

@@ -9,3 +9,6 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # detailed routing clears them. The route stage allows the same.
 set overflow_limit 10
 set setup_wns_limit -0.6               ;# ns at the slow corner, every mode
+
+# VARIANT
+apply_variant_settings grt

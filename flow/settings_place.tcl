@@ -11,6 +11,7 @@ set place_seed 1
 # units together.
 set unit_label_net_limit 32
 set unit_label_rounds 20
+set correct_region_west_inset 0.0      ;# um of the west band that the region takes
 
 # PORTS
 set port_buffer_cell sky130_fd_sc_hd__buf_4
@@ -23,3 +24,6 @@ set cap_margin 10
 
 # TARGETS
 set setup_wns_limit -0.6               ;# ns at the slow corner, every mode
+
+# VARIANT
+apply_variant_settings place

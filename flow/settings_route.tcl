@@ -140,3 +140,6 @@ proc read_extracted_corners {spef_dir} {
 # ECO
 set eco_setup_margin 0.05              ;# ns, on extracted parasitics
 set eco_hold_margin 0.05               ;# ns
+
+# VARIANT
+apply_variant_settings route
