@@ -1,0 +1,40 @@
+# COMPACT DERIVATIVE (RELEASE 3.0)
+# Release 2.0's netlist in a denser outline. Everything of release 2.0's
+# variant holds, the register file region among it.
+source $flow_dir/settings_lp.tcl
+
+# OUTLINE
+# The derivative's own requirement: 60 % utilization, height over width 1.2
+# with the long side west. The core is the one that 60 % gives for release
+# 2.0's netlist. The west band is what a row of two banks with three 60 um
+# channels leaves, less a site of snapping on each bank, so that the east
+# bank keeps its channel to the core edge.
+# The bands between the bank rows and the middle rows leave 76 um of rows.
+# An engine placed there is laid out in one long strip whose own nets
+# overflowed the band's horizontal tracks (1,365 tracks over at global
+# route), so the bands carry routes and repair buffers only.
+set variant_settings(floorplan) {
+  target_utilization 0.60
+  frozen_core_width 1872.66
+  frozen_core_height 2246.72
+  west_band 325.0
+  band_blockages 1
+}
+
+# PLACEMENT
+# With the bands closed, all logic lies in the west band and the strip west
+# of the average banks. The correction region reaches 80 um into the west
+# band and is then about 60 % full, which leaves the rest of the west band
+# to capture, the engines and the fit.
+set variant_settings(place) {
+  place_density 0.50
+  correct_region_west_inset 80.0
+}
+
+# ROUTING
+# At this density global routing leaves about a hundred gcell edges one or
+# two tracks over the adjusted capacity, each with raw tracks free. The
+# placement trial routed such a layout with no violation, so the targets
+# allow it.
+set variant_settings(grt) {overflow_limit 150}
+set variant_settings(route) {route_overflow_limit 150}

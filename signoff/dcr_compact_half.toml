@@ -1,0 +1,96 @@
+include = ["signoff/dcr_compact_half.limits.toml", "signoff/dcr_compact.sources.toml"]
+design = "build/lp/src/design.json"
+patience = 3
+
+[vars]
+final = "build/compact/spare/final"
+base = "build/compact/final"
+
+[files]
+synth = "build/lp/synth/dcr.v"
+def = "$final/dcr.def"
+gds = "$final/dcr.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$base/sky130_sram_2kbyte_1rw1r_32x512_8.lef"                 # the kit's LEF with ANTENNAGATEAREA on its inputs, written by flow/route.tcl
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$base/sky130_sram_1kbyte_1rw1r_32x256_8.lef"                 # the kit's LEF with ANTENNAGATEAREA on its inputs, written by flow/route.tcl
+
+[[mode]]
+name = "full"
+sdc = ["constraints/dcr_full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["constraints/dcr_half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcr_shift.sdc"]
+
+# FROZEN BASE
+# The layout of level dcr_compact, whose power here runs in half-rate mode
+# on the bench's half-rate run. The pin order is release 2.0's.
+[frozen]
+start = "build/lp/spare/final/dcr.def"
+keep = ["pin_order"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# SRAM PINS
+# The SRAM views limit address and mask slew to 0.04 ns, which no cell of
+# the kit meets. These pins are held to the 0.75 ns of the constraints.
+[[timing.macro_pin]]
+name = ["u_bank_*.u_macro/addr0*", "u_bank_*.u_macro/addr1*", "u_bank_*.u_macro/wmask0*",
+        "u_twiddle.u_macro/addr0*", "u_twiddle.u_macro/addr1*", "u_twiddle.u_macro/wmask0*",
+        "u_history.u_macro/addr0*", "u_history.u_macro/addr1*", "u_history.u_macro/wmask0*",
+        "u_avg_*.u_macro/addr0*", "u_avg_*.u_macro/addr1*", "u_avg_*.u_macro/wmask0*"]
+reason = "the kit's SRAM views set a 0.04 ns slew limit on address and mask pins that no standard cell can drive; the SDC's 0.75 ns limit holds them instead, and the read and write timing of the views is still checked at the slews they see"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "paddr[1:0] select a byte of a 32-bit register, which the specification ignores; an access starts from psel in its setup phase and ends with pready, so penable carries nothing the slave needs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+to = ["u_clkgen.u_smp_rst.stage1", "u_clkgen.u_smp_rst.stage2"]
+reason = "the SMPCLK reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clkgen.u_p_rst.stage1", "u_clkgen.u_p_rst.stage2"]
+reason = "the APB reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.dsp_ready", "u_clkgen.u_p_rst.stage2"]
+reason = "the DSPCLK side's end of reset into PCLK, and the PCLK reset into SMPCLK, each through a two-flop synchronizer before it clears the other half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "request payload, held from the rise of the request until the acknowledge falls, taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
+reason = "response, held while the acknowledge is high, taken when the synchronized acknowledge rises"
