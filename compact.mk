@@ -120,11 +120,18 @@ compact-power-compare-faults:
 	python3 scripts/power_compare_faults.py --full $(COMPACT_SIGNOFF_DIR)/report.json \
 	  --half $(COMPACT_HALF_SIGNOFF_DIR)/report.json --out $(COMPACT)/power_faults --check "$(POWER_COMPARE)"
 
+# RELEASED LAYOUTS
+# Once release 2.0 is built, the routed DEFs of releases 1.1 to 2.0 must be
+# those of their release runs.
+SIGNOFF_LEVELS += released
+SIGNOFF_STEPS_released := released-defs
+SIGNOFF_AFTER_released := lp
+
 SIGNOFF_LEVELS += compact
 SIGNOFF_STEPS_compact := compact-build compact-signoff-run compact-sources compact-spare-check compact-spare-check-faults \
   compact-scan compact-rate-switch compact-reset-x compact-counters compact-port-clocks compact-clock-report \
   compact-check-floorplan compact-check-floorplan-target
-SIGNOFF_AFTER_compact := lp_half
+SIGNOFF_AFTER_compact := $(if $(RELEASE_ONLY),,lp_half)
 
 SIGNOFF_LEVELS += compact_half
 SIGNOFF_STEPS_compact_half := compact-image compact-half-signoff-run compact-power-compare compact-power-compare-faults
@@ -136,3 +143,30 @@ SIGNOFF_AFTER_RUN_compact_half := compact-power-compare compact-power-compare-fa
   compact-check-floorplan-target compact-floorplan-check-lp compact-power-sources compact-sources compact-rate-switch \
   compact-reset-x compact-counters compact-port-clocks compact-build compact-signoff-run compact-half-signoff-run \
   compact-power-compare compact-power-compare-faults
+
+# While working, the newest release's two configurations alone. Only make
+# signoff signs the block off.
+signoff-release:
+	$(MAKE) --no-print-directory signoff RELEASE_ONLY=1
+.PHONY: signoff-release
+
+# CONTINUOUS INTEGRATION
+# The derivative's flow to global placement with the floorplan check at its
+# own target and against 44 %, the equivalence of its placed netlist and its
+# early sign-off.
+ci-compact-flow: $(LP_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory lp-synth || exit 1; \
+	$(COMPACT_FLOW) ci-flow || status=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan-target || status=1; \
+	exit $$status
+
+ci-compact-equiv: $(LP_DESIGN)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT)/place/dcr.v EQUIV_RTL="$(LP_RTL)" EQUIV_SYNTH=$(LP_SYNTH_DIR) \
+	  EQUIV_GOLDEN_X=dont_care EQUIV_DIR=$(CI_DIR)/compact_equiv
+
+ci-compact-early:
+	signoff run signoff/dcr_compact.toml --early $(COMPACT)/place/dcr.def --out $(CI_DIR)/compact_early
+
+CI_STEPS += ci-compact-flow ci-compact-equiv ci-compact-early
+.PHONY: ci-compact-flow ci-compact-equiv ci-compact-early

@@ -4,11 +4,20 @@
 # first.
 
 # RELEASE
-# The package is release 2.0's, the low-power base with its spare cells,
-# unless RELEASE=1.3, 1.2 or 1.1 asks for an earlier one.
-RELEASE ?= 2.0
+# The package is release 3.0's, the compact derivative with its spare cells,
+# unless RELEASE=2.0, 1.3, 1.2 or 1.1 asks for an earlier one.
+RELEASE ?= 3.0
 HANDOFF_CHAINS := $(BUILD)/place/scan_chains.txt
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),3.0)
+HANDOFF_LEVEL := dcr_compact
+HANDOFF_FINAL := $(COMPACT)/spare/final
+HANDOFF_DB := $(COMPACT)/spare/dcr.odb
+HANDOFF_VIEW_DIR := $(COMPACT)/spare/views
+HANDOFF_GDS := $(COMPACT)/spare/final/dcr.gds
+HANDOFF_GDS_STEP := make compact-layout
+HANDOFF_VIEWS_STEP := make compact-layout
+HANDOFF_CHAINS := $(COMPACT)/place/scan_chains.txt
+else ifeq ($(RELEASE),2.0)
 HANDOFF_LEVEL := dcr_lp
 HANDOFF_FINAL := $(LP_FINAL)
 HANDOFF_DB := $(LP)/spare/dcr.odb
@@ -42,7 +51,7 @@ HANDOFF_GDS := $(GDS)
 HANDOFF_GDS_STEP := make gds
 HANDOFF_VIEWS_STEP := make views
 else
-$(error RELEASE is 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.0, 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := full half shift

@@ -512,3 +512,101 @@ an FFT; scan shift and capture; clock-gating setup (4.26 ns at ss) and hold
 real macro whose clock stops may not behave as its model, whose timing view
 gives no output hold, and a reset that asserts inside a gate's setup window
 is not timed and cannot be shown in a zero-delay simulation.
+
+Review of the compact derivative
+--------------------------------
+
+Release 3.0 (level ``dcr_compact``) puts release 2.0's netlist into a denser
+outline. Its plan was reviewed before the floorplan, from the requirements,
+the plan, the README, runs 17 and 18, the floorplan settings and script and
+the two SRAM LEFs. That review ran nothing and found four serious faults. A
+second review, independent of the floorplan, read the floorplan record
+(run 20), the settings and scripts of the floorplan, placement and grid,
+the region table and its script, the logs and reports of the chosen layout
+and the trial pictures. It ran only read-only scripts on those files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Plan review: taps scale with the core, so the plan's core was 59.4 %,
+       and its bank row left out the 60 um channel to the core edge, so the
+       west band was 337 um, not 390 um, and the engine bands about 70 um.
+     - serious
+     - The outline is derived with scaled taps and every channel: 1,872.66
+       by 2,246.72 um at 60 %, 1,958.68 by 2,350.08 um at 55 %, west bands
+       of 325 and 411 um, 57 and 108 um of rows in each engine band.
+     - run 20's outline table; the floorplan check at ``dcr_compact``
+       (utilization 60.02 % against 60 %, every channel 60 um)
+   * - Plan review: at 60 % the four-row arrangement has no room for the
+       correction unit beside its average banks, and a ceiling of 60 % in
+       the lock left no fallback.
+     - serious
+     - The lock bounds the die at the 55 % outline. The arrangement came from
+       a region table and thirteen placement trials to global route. The
+       correction unit takes a region of the strip west of the average banks
+       that reaches 80 um into the west band (61 % full), and the engine
+       bands are closed to the placer.
+     - run 20's region table and trials; global-route overflow, detailed
+       routing and setup of the chosen layout (run 21)
+   * - Plan review: the specification's 44 % starting utilization would fail
+       the floorplan check at 55 to 60 %, or the check would change without a
+       written basis.
+     - serious
+     - *Compact outline* in ``doc/plan.rst`` gives the derivative's own
+       outline. The check takes its target per level from the flow's
+       settings, 44 % up to ``dcr_lp`` and 60 % at ``dcr_compact``.
+     - ``make compact-check-floorplan`` at 60 %, and
+       ``make compact-check-floorplan-target``, which must see the same
+       check fail on the compact floorplan against 44 %
+   * - Plan review: ``make signoff`` would stop signing off every level, and
+       the older DEFs were recorded only as prefixes.
+     - serious
+     - ``make signoff`` signs off all eight configurations, and its step
+       ``released-defs`` compares the five released routed DEFs with full
+       digests and the tool versions in ``tools/released_defs.sha256``.
+     - the clean-clone release run, which counts every step
+   * - Second review: the overflow limit of 150 tracks rests on one routed
+       sample and is judged before the route stage's repair, after which the
+       incremental global route showed 248 tracks over.
+     - serious
+     - Run 20 states the single sample and the spread of 49 to 183 tracks.
+       The detailed router's count and the sign-off's DRC judge the layout.
+       More routed samples were not run.
+     - open; run 20 lists it
+   * - Second review: trial 1 does not show that a 57 um band cannot hold
+       an engine, since the south band held its engine with 1 track over.
+     - serious
+     - Trials 14 and 15 cut the register file's region to 150 um with the
+       bands open: 382 and 402 tracks. The region caused about two thirds of
+       trial 1's overflow, and closing the bands still gave the least.
+     - run 20, trials 14 and 15
+   * - Second review: the chosen arrangement was never in the region table,
+       and its strip is over the table's ceiling (0.65 against 0.60).
+     - serious
+     - The table now holds the chosen arrangement (A2) and says that it is
+       over the ceiling. The routed trial judged the strip.
+     - ``build/compact/plan/regions.rst``; run 20
+   * - Second review: DSPCLK skew passes by 31 ps after a tree trial that
+       failed, with no prediction made first.
+     - serious
+     - The ECO stage buffers the early macro pins' gates and the longest
+       SRAM clock wires (run 21). The skew aim stays in ``tb/pending``.
+     - clock report at ``dcr_compact``; not yet run on the repaired layout
+   * - Second review: spare clusters follow a grid over the whole core, 68
+       of 109 lie where little logic is, and nine targets lie past the
+       core edge.
+     - minor
+     - Left as release 1.3's plan. The spare check passes (largest
+       distance 138.2 um). Listed in run 20.
+     - ``make compact-spare-check``
+   * - Second review: the power prediction counts only wire length.
+     - minor
+     - The first sign-off gave 75.59 mW against 75.4 mW predicted within
+       1.0 mW.
+     - power check at ``dcr_compact``; run 21
+

@@ -164,6 +164,88 @@ no chip wiring can cross it. The timing takes every input as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded with 10 fF, and every port
 has a buffer beside its pin.
 
+Release 3.0 outline and pins
+----------------------------
+
+Release 3.0 (level ``dcr_compact``) is release 2.0's netlist in a smaller
+outline, and it is not signed off yet (``runs/r21_compact.rst``). Its die is
+1,892.90 x 2,268.48 um with the origin at the south-west corner, and its
+core 1,872.66 x 2,246.72 um inside the same margin, so the slot beside the
+hub is 27 % smaller than release 2.0's. The pins keep release 2.0's order,
+layers and sizes on the shortened west and south edges, so the chip's
+wiring to the hub must be redrawn. West pins are about 10.77 um apart and
+south pins about 8.68 um apart. The positions below are pin centres measured
+with ``scripts/pin_table.py`` on the compact floorplan's DEF, which the
+later stages keep.
+
+West edge, x = 0, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first pin, y (um)
+     - last pin, y (um)
+   * - APB control
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``
+     - 2,248.42
+     - 2,205.58
+   * - APB address
+     - ``paddr[11]`` to ``paddr[0]``
+     - 2,194.70
+     - 2,076.38
+   * - APB write data
+     - ``pwdata[31]`` to ``pwdata[0]``
+     - 2,065.50
+     - 1,731.62
+   * - APB read data
+     - ``prdata[31]`` to ``prdata[0]``
+     - 1,720.74
+     - 1,387.54
+   * - APB response
+     - ``pready``, ``pslverr``
+     - 1,376.66
+     - 1,365.78
+   * - sample clock and reset
+     - ``smpclk``, ``smp_rst_n``
+     - 1,354.90
+     - 1,344.02
+   * - digitizer
+     - ``dig_valid``, then ``dig_data[55]`` to ``dig_data[0]``
+     - 1,333.14
+     - 730.66
+   * - results handshake
+     - ``res_valid``, ``res_ready``
+     - 719.78
+     - 708.90
+   * - results data
+     - ``res_data[63]`` to ``res_data[0]``
+     - 698.02
+     - 20.06
+
+South edge, y = 0, from west to east, inside the west band of 325 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first pin, x (um)
+     - last pin, x (um)
+   * - test control
+     - ``scanclk``, ``scan_en``, ``test_mode``
+     - 20.01
+     - 37.49
+   * - chain inputs
+     - ``scan_in[15]`` to ``scan_in[0]``
+     - 46.23
+     - 176.41
+   * - chain outputs
+     - ``scan_out[15]`` to ``scan_out[0]``
+     - 185.15
+     - 315.33
+
 Clocks
 ------
 

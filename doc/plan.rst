@@ -519,6 +519,35 @@ fixed at RTL freeze from the measured cell area.
   channel, and other edges a 10 um keep-out. A row is then
   450 + 60 + 683 + 60 + 683 + 60 = 1,996 um wide, within the core.
 
+Compact outline
+---------------
+
+Release 3.0 (level ``dcr_compact``) is release 2.0's netlist in a smaller
+outline for a chip with a smaller slot beside the hub. The outline is this
+level's own requirement and takes the place of the 44% starting utilization
+for ``dcr_compact`` and ``dcr_compact_half`` alone. Every earlier level keeps
+44%.
+
+- Utilization is 60% by the measure above, with the taps scaling with the
+  core: a core of 1,872.66 by 2,246.72 um and a die of 4.29 mm2, against
+  5.91 mm2 for release 2.0. The die may be at most 4.72 mm2, the outline that
+  55% gives.
+- The shape stays 1.2:1 with the long side on the west. The pins keep
+  release 2.0's order, spread over the shortened west and south edges.
+- The macros keep release 2.0's arrangement. A row of two banks with three
+  60 um channels leaves a west band of 325 um, and the four macro rows leave
+  57 um of rows in each band between the bank rows and the middle rows.
+- A band that thin cannot hold an engine's wiring, so both bands are closed
+  to the placer and carry routes and repair buffers only. All logic lies in
+  the west band and the strip west of the average banks, where the
+  correction unit takes a region reaching 80 um into the west band.
+- Global routing at this density leaves up to 150 tracks over the adjusted
+  capacity, each edge with raw tracks free, and detailed routing clears
+  them. The target of 10 holds for every earlier level.
+
+The floorplan check takes its utilization target by level: 44% up to
+``dcr_lp`` and 60% for ``dcr_compact``, within 1.5 points.
+
 Power
 -----
 

@@ -17,9 +17,91 @@ puts "routed:"
 set missed [report_corner_timing eco]
 file rename -force $build_dir/eco/timing.rpt $build_dir/eco/timing_routed.rpt
 
+# SCAN INPUT HOLD
+# Where the variant asks for it, each scan input whose hold slack in shift
+# mode at the fast corner lies below the given target gets a delay cell at
+# its first flop. The shift constraints time these inputs from the mean
+# SCANCLK arrival, and the sign-off's extraction put that arrival and the
+# flop's clock 0.15 ns further apart than the flow's.
+set scan_hold_paths {}
+if {[info exists eco_scan_input_hold]} {
+  lassign $eco_scan_input_hold scan_hold_target scan_hold_cell
+  foreach port [get_ports {scan_in[*]}] {
+    foreach path [find_timing_paths -from $port -path_delay min -scenes shift_fast] {
+      set slack [get_property $path slack]
+      if {$slack < $scan_hold_target} {
+        lappend scan_hold_paths [list [get_full_name $port] [get_property $path endpoint] $slack]
+      }
+    }
+  }
+  puts "eco: [llength $scan_hold_paths] scan inputs below $scan_hold_target ns of hold slack in shift mode at ff"
+}
+
+# SLEW ON EXTRACTED WIRES
+# Where the variant asks for it, each SRAM clock pin whose slew at ss is
+# over the given limit gets a clock buffer halfway along the wire from its
+# port gate, and a
+# round of design
+# repair runs with test_mode and scan_en free. The sign-off's extraction
+# found up to a quarter more slew than the flow's on the scan-enable tree,
+# which the functional modes otherwise hold constant, and on the longest
+# wires from port gates to their macros.
+set clock_pin_buffers {}
+if {[info exists eco_clock_pin_slew]} {
+  lassign $eco_clock_pin_slew clock_slew_limit clock_slew_cell
+  set_mode full
+  foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+    if {![string match $port_gate_pattern [get_full_name $gate]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $clock_slew_limit} {
+        lappend clock_pin_buffers [list $pin $slew]
+      }
+    }
+  }
+  puts "eco: [llength $clock_pin_buffers] SRAM clock pins over $clock_slew_limit ns of slew at ss"
+}
+set design_repair [info exists eco_design_slew_margin]
+
+# EARLY SRAM CLOCK PINS
+# The port gates sit on different levels of the tree, and a gate that moved
+# up onto its leaf buffer's input puts its macro pin ahead of every
+# register. Where the variant asks for it, each SRAM clock pin more than the
+# given window ahead of the median DSPCLK sink gets one small clock buffer
+# in front of its gate.
+set port_delays {}
+if {[info exists eco_early_port_clocks]} {
+  lassign $eco_early_port_clocks port_delay_window port_delay_cell
+  set_mode full
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks DSPCLK] -edge_triggered -clock_pins] {
+    set times [rise_arrivals full_slow $pin]
+    if {[dict exists $times DSPCLK]} {
+      lappend arrivals [lindex [dict get $times DSPCLK] 1]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
+    if {![string match $port_gate_pattern [get_full_name $gate]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+      set arrival [lindex [dict get [rise_arrivals full_slow $pin] DSPCLK] 1]
+      if {$median - $arrival > $port_delay_window} {
+        lappend port_delays [list $gate $pin $arrival]
+      }
+    }
+  }
+  puts [format "eco: %d DSPCLK sinks from %.3f to %.3f ns at ss, median %.3f ns; %d SRAM clock pins more than %.2f ns ahead" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $median [llength $port_delays] $port_delay_window]
+}
+
 # A routed design that meets every check is passed on as it is, and the
 # final files of the route stage stand.
-if {!$missed} {
+if {!$missed && ![llength $scan_hold_paths] && ![llength $clock_pin_buffers] && ![llength $port_delays] && !$design_repair} {
   file copy -force $build_dir/eco/timing_routed.rpt $build_dir/eco/timing.rpt
   puts "eco: every mode and corner meets its target on extracted parasitics, nothing changed"
   write_stage eco
@@ -31,6 +113,48 @@ if {!$missed} {
 # and routed incrementally; the rest of the wiring stays.
 remove_fillers
 global_route -start_incremental
+foreach entry $scan_hold_paths {
+  lassign $entry port pin slack
+  set box [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell $scan_hold_cell -load_pins $pin -location $location
+  puts [format "eco: %s to %s at %.3f ns, %s added" $port [get_full_name $pin] $slack $scan_hold_cell]
+}
+foreach entry $clock_pin_buffers {
+  lassign $entry pin slew
+  set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+  set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set gate_box [[[ord::get_db_block] findInst [get_full_name $gate]] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax] + [$gate_box xMin] + [$gate_box xMax]) / 4}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax] + [$gate_box yMin] + [$gate_box yMax]) / 4}]]]
+  set cell [insert_buffer -buffer_cell $clock_slew_cell -load_pins $pin -location $location \
+    -buffer_name port_clock_buffer -net_name port_clock_buffer]
+  set_dont_touch $cell
+  puts [format "eco: %s at %.3f ns of slew, %s halfway from its gate" [get_full_name $pin] $slew $clock_slew_cell]
+}
+foreach entry $port_delays {
+  lassign $entry gate pin arrival
+  set inst [[ord::get_db_block] findInst [get_full_name $gate]]
+  set box [$inst getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  $inst setDoNotTouch 0
+  set cell [insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins [get_full_name $gate]/CLK] \
+    -location $location -buffer_name port_clock_delay -net_name port_clock_delay]
+  $inst setDoNotTouch 1
+  set_dont_touch $cell
+  puts [format "eco: %s at %.3f ns, %s before its gate" [get_full_name $pin] $arrival $port_delay_cell]
+}
+if {$design_repair} {
+  foreach mode {full half} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  repair_design -slew_margin $eco_design_slew_margin -cap_margin $eco_design_slew_margin
+  foreach mode {full half} {
+    set_mode $mode
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

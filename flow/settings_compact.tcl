@@ -37,4 +37,10 @@ set variant_settings(place) {
 # placement trial routed such a layout with no violation, so the targets
 # allow it.
 set variant_settings(grt) {overflow_limit 150}
-set variant_settings(route) {route_overflow_limit 150}
+set variant_settings(route) {
+  route_overflow_limit 150
+  eco_scan_input_hold {0.25 sky130_fd_sc_hd__dlygate4sd2_1}
+  eco_clock_pin_slew {0.55 sky130_fd_sc_hd__clkbuf_16}
+  eco_early_port_clocks {0.30 sky130_fd_sc_hd__clkbuf_1}
+  eco_design_slew_margin 30
+}

@@ -159,6 +159,25 @@ standard-cell area without macros.
      - router 0; KLayout 0
      - 527,657 (``dcr_lp``)
 
+   * - ``r20_compact_floorplan``
+     - compact outline at 60 %: region table, fifteen placement trials to
+       global route, one routed trial
+     - -0.049 / +0.686 at global route; +0.422 / +0.721 routed (flow)
+     - 0 / 0 routed
+     - +0.126 routed (flow)
+     - 77 at global route (limit 150 at this level)
+     - router 0
+     - 495,848 (routed trial)
+   * - ``r21_compact``
+     - first whole sign-off of ``dcr_compact``, FAIL on shift hold, slew
+       and record; repairs in the ECO stage
+     - +0.583 / +0.914 sign-off
+     - 0 / 0
+     - -0.015 sign-off (shift, ff)
+     - as run 20
+     - router 0; KLayout 0
+     - 508,259
+
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
 by unit. The routed block of run 11 is in ``routed.png`` and its clock tree
@@ -170,3 +189,7 @@ the six spares that run 15 uses, with their nets. ``lp_units.png`` shows
 run 18's placement by unit, ``lp_routed.png`` its routed block before the
 spares, and ``lp_spare.png`` its spare clusters with the register file's
 registers in one group.
+``compact_units.png`` and ``compact_congestion.png`` show run 20's chosen
+placement by unit and its global-route overflow, and
+``compact_trial_units_open.png`` and ``compact_trial_congestion_open.png``
+its first trial with the engine bands open.

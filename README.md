@@ -10,6 +10,33 @@ per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
 ![routed block](runs/lp_routed.png)
 
+## Release 3.0 (in progress)
+
+Release 3.0 (levels `dcr_compact` and `dcr_compact_half`) puts release 2.0's
+synthesized netlist, revision 0x04 with the same ports and pin order, into a
+denser outline for a chip with a smaller slot beside the hub. Its outline is
+its own requirement (*Compact outline* in `doc/plan.rst`): 60 % utilization,
+a core of 1,872.66 x 2,246.72 um and a die of 4.294 mm2 against release
+2.0's 5.910 mm2, 27 % smaller, within the locked bound of 4.72 mm2. It is not
+a drop-in for release 2.0's slot, and its pin positions are new
+(`doc/integration.rst`). Run 20 (`runs/r20_compact_floorplan.rst`) records
+the outline, the region table and fifteen placement trials. Engines placed
+in the 57 um bands between the macro rows overflowed global routing by
+1,365 tracks, so the bands are closed to the placer and all logic lies in
+the west band and the strip west of the average banks
+(`runs/compact_units.png`).
+
+Release 3.0 is **not signed off**. Its first whole sign-off (run 21) passed
+29 checks, with 75.59 mW on the full-rate workload (release 2.0: 75.67 mW),
+setup +0.583 / +0.914 / +14.336 ns and IR drop 0.143 %, and failed on shift
+hold at ff (-0.015 ns on three scan inputs), on slew at ss (44 pins up to
+1.016 ns, a long SRAM clock wire and the scan-enable tree) and on its
+missing record row. The ECO stage now repairs these on the routed database,
+and the repaired layout has not been signed off. `dcr_compact_half`, the
+release's hand-off and its clean-clone `make signoff` have not run. The
+DSPCLK skew aim of 0.2 ns is missed (0.569 ns at best) and stands in
+`tb/pending`.
+
 ## Release 2.0
 
 Release 2.0 is a new base of the block for the next mask set, revision 0x04:
@@ -312,7 +339,7 @@ reads.
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
 | `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks, the ECO plans, the spare placement and check, and the layout pictures |
 | `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src`; `eco/lp/` revision 0x04's, applied after both under `build/lp/src` |
-| `signoff/` | the sign-off configurations of the six levels and the specification's locked limits |
+| `signoff/` | the sign-off configurations of the eight levels and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -325,14 +352,18 @@ Python 3 with NumPy and the SAT solver `z3` (for the ECO plans) do the rest. The
 
 ## Running
 
-    make ci          # the CI test command: model, cases, function sign-off with coverage, own simulations, flow to global route, equivalence, early sign-off, and the ECO levels' function sign-off and counter simulations
-    make grt         # synthesis to global route, each stage from the last one that changed
-    make eco gds views   # clock tree, routing, ECO, GDS and hand-off views
+    make ci          # the CI test command, within 20 minutes: model, cases, release 2.0's function sign-off and own simulations, the compact flow to global route with the floorplan check, equivalence and early sign-off
+    make grt         # release 1.1: synthesis to global route, each stage from the last one that changed
+    make eco gds views   # release 1.1: clock tree, routing, ECO, GDS and hand-off views
     make eco1-diff eco1 eco1-gds   # release 1.2: the ECO plan and the stage on release 1.1's routed block
     make spare spare-check         # release 1.3's base layers: spare cells on release 1.2's block and their check
     make meco1-plan meco1          # release 1.3: the metal-only plan with its prediction, and the stage
-    make signoff     # all four levels from a clean checkout (dcr, dcr_eco1, dcr_spare, dcr_meco1), each with the whole sign-off and the own scripts, a level's checks beside the next level's build
-    make handoff     # release 1.3's delivery for chip integration (RELEASE=1.2 or 1.1 for an earlier one)
+    make lp-layout lp-signoff-run lp-half-signoff-run   # release 2.0: the low-power base from synthesis to GDS, and its two sign-offs
+    make compact-grt               # release 3.0: the compact outline to global route
+    make compact-layout compact-signoff-run compact-half-signoff-run   # release 3.0: to GDS, and its two sign-offs
+    make signoff     # every level from a clean checkout, all eight configurations with the whole sign-off and the own scripts, the released DEFs against their digests, and a count of the steps
+    make signoff-release   # while working: release 3.0's two configurations alone; only make signoff signs the block off
+    make handoff     # release 3.0's delivery for chip integration (RELEASE=2.0, 1.3, 1.2 or 1.1 for an earlier one)
 
 The block is one flat level, so the sign-off's timing of the block is its flat
 timing and no separate flat run exists.
