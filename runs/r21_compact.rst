@@ -80,15 +80,22 @@ none (the first sign-off's layout)              0.569 ns         3.165 ns       
 hold, repair, buffer halfway                    0.730 ns (fail)  3.323 ns        0.49 ns
 hold, repair, early pins, gate moved halfway    0.615 ns (fail)  3.458 ns        1.26 ns
 hold, repair, early pins, gate beside its pin   1.013 ns (fail)  3.856 ns        1.24 ns
+hold, repair, buffer halfway, early pins        0.532 ns         3.319 ns        0.49 ns
 ==============================================  ===============  ==============  ===========
 
 The buffer halfway cures the slew but delays ``u_bank_m1`` port 1 by
 0.23 ns, and the small buffers in front of the three early gates raise the
 earliest sink from 2.593 to 2.843 ns. Moving a gate instead of buffering
 its wire loads the tree's net that it shares with the other port's gate,
-so both moves were worse. The layout with the hold fix, the design repair,
-the buffer halfway and the early-pin buffers together was being built when
-this record was written, and its clock report has not been read. An
+so both moves were worse. The layout with the hold fix, the design repair, the buffer halfway and
+the early-pin buffers together is the level's current one (the settings of
+commit ad45ac9). Its clock report at ss passes every item, with DSPCLK at
+2.787 to 3.319 ns (skew 0.532 ns) and SMPCLK at 2.964 to 3.158 ns, the
+router leaves no violation, the flow's setup at ss is +0.422 ns, and no
+pin is over the slew limit in the flow's report with ``scan_en`` free
+(worst 0.49 ns on the scan-enable tree, 0.29 ns at an SRAM clock pin). It
+has not been through the sign-off, so its hold and slew on the sign-off's
+extraction are not known. An
 earlier attempt to balance the early pins with
 ``sky130_fd_sc_hd__clkdlybuf4s25_1`` cells kept none, since one such cell
 already passed the median at every early pin.
@@ -97,8 +104,9 @@ Aims
 ----
 
 - Insertion at ss of 3.349 ns or less: met on the first sign-off's layout
-  (3.159 ns SMPCLK, 3.165 ns DSPCLK), to be read again on the repaired one.
-- DSPCLK skew of 0.2 ns or less at ss: missed (0.569 ns at best). The cause
+  (3.159 ns SMPCLK, 3.165 ns DSPCLK) and on the repaired one (3.158 and
+  3.319 ns, clock report at ss only).
+- DSPCLK skew of 0.2 ns or less at ss: missed (0.532 ns at best). The cause
   is the port gates' different levels in the tree, and the repairs above
   address the early macro pins. It is listed in ``tb/pending``.
 - Power at or below 75.67 mW: met on the first sign-off (75.59 mW).

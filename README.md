@@ -34,7 +34,7 @@ hold at ff (-0.015 ns on three scan inputs), on slew at ss (44 pins up to
 missing record row. The ECO stage now repairs these on the routed database,
 and the repaired layout has not been signed off. `dcr_compact_half`, the
 release's hand-off and its clean-clone `make signoff` have not run. The
-DSPCLK skew aim of 0.2 ns is missed (0.569 ns at best) and stands in
+DSPCLK skew aim of 0.2 ns is missed (0.532 ns at best on the repaired layout, clock report at ss) and stands in
 `tb/pending`.
 
 ## Release 2.0
