@@ -367,7 +367,9 @@ none elsewhere. Cycles before reset, with the enables unknown, are not
 judged. ``make lp-port-clocks`` runs it on the workload, the half-rate run
 and ``regs``, whose test-mode part shifts with ``scan_en`` high, and every
 port must have run. On the workload the ports are enabled in 0.6% (history
-port 1) to 46.2% (reference bank port 0) of 87,232 cycles. The monitor fails
+port 1) to 46.2% (reference bank port 0) of the 87,219 cycles counted from
+the DSPCLK reset release (``build/lp/own/port_clocks_workload.log``). The
+monitor fails
 on a wrapper whose port 0 gate is held open and on one whose gates ignore
 ``scan_en`` (``make lp-port-clocks-faults``); the sign-off bench passes
 both. A gate that takes its enable one cycle late fails the bench, as the
