@@ -66,7 +66,7 @@ foreach {mode name} [list full ${design}_$part shift ${design}_shift_$part] {
   read_sdc -mode model_$mode $model_sdc/[file tail [dict get $mode_sdc $mode]]
   set_propagated_clock [all_clocks]
   read_spef -corner model_$mode $views/$design.$part.spef
-  write_timing_model -scene model_$mode -library_name $name -cell_name $design $views/$name.lib
+  write_timing_model -scene model_$mode -library_name $name -cell_name $design $views/$name.lib.part
 }
 
 # CONSTRAINTS
@@ -81,5 +81,11 @@ if {$part eq [dict get $corner_cells slow]} {
     read_spef -corner $mode $views/$design.$part.spef
     write_sdc -mode $mode $views/${design}_$mode.sdc
   }
+}
+# The models take their names only now, the full mode's last, since make
+# judges the corner by it: a session stopped part way leaves no model that
+# looks new beside an old one.
+foreach name [list ${design}_shift_$part ${design}_$part] {
+  file rename -force $views/$name.lib.part $views/$name.lib
 }
 close [open $views/${design}_$part.lib.done w]
