@@ -120,6 +120,19 @@ compact-power-compare-faults:
 	python3 scripts/power_compare_faults.py --full $(COMPACT_SIGNOFF_DIR)/report.json \
 	  --half $(COMPACT_HALF_SIGNOFF_DIR)/report.json --out $(COMPACT)/power_faults --check "$(POWER_COMPARE)"
 
+# TRIAL
+# The half-mode aim on the compact block: release 3.0's settings with the
+# ECO stage's sizing of the worst SMPCLK path (flow/settings_compact_sizing.tcl),
+# built into its own folder and timed by the sign-off's slack, electrical and
+# power checks on that folder's final block. Release 3.0 does not use it.
+COMPACT_SIZING := $(BUILD)/compact_sizing
+
+compact-sizing-trial:
+	$(MAKE) --no-print-directory compact-layout COMPACT=$(COMPACT_SIZING) COMPACT_VARIANT=compact_sizing
+	signoff run signoff/dcr_compact.toml --only slack,electrical,power -j $(SIGNOFF_JOBS) \
+	  -D final=$(COMPACT_SIZING)/spare/final -D base=$(COMPACT_SIZING)/final --out $(BUILD)/signoff/compact_sizing
+.PHONY: compact-sizing-trial
+
 # RELEASED LAYOUTS
 # Once release 2.0 is built, the routed DEFs of releases 1.1 to 2.0 must be
 # those of their release runs.

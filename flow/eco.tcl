@@ -155,6 +155,78 @@ if {$design_repair} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
 }
+# SIZING ON ONE CLOCK'S PATHS
+# Where the variant asks for it, the cells on the worst path of the given
+# clock in the given scene are sized, one at a time, to the drive strength
+# of their kind that gives that clock the best worst slack, while that slack
+# is under the target, for a number of rounds. Release 2.0's repair had
+# sized up the register file's error-counter paths, which here kept their
+# small cells; a larger full adder is slower on a carry chain, so each size
+# is kept only where it helps.
+proc clock_worst_slack {scene clock} {
+  set worst 1e9
+  foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 1 -path_group $clock] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+if {[info exists eco_path_sizing]} {
+  lassign $eco_path_sizing sizing_scene sizing_clock sizing_target sizing_rounds
+  set sizing_start [clock_worst_slack $sizing_scene $sizing_clock]
+  set sized {}
+  for {set round 1} {$round <= $sizing_rounds} {incr round} {
+    set worst [clock_worst_slack $sizing_scene $sizing_clock]
+    if {$worst >= $sizing_target} {
+      break
+    }
+    set path [lindex [find_timing_paths -scenes $sizing_scene -path_delay max -group_path_count 1 -path_group $sizing_clock] 0]
+    set changed 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+        continue
+      }
+      if {[[[ord::get_db_block] findInst $name] isDoNotTouch] || [string match *clk* $base] || [string match *dly* $base]} {
+        continue
+      }
+      set best_cell $master
+      set best $worst
+      foreach lib_cell [get_lib_cells */${base}_*] {
+        set candidate [get_name $lib_cell]
+        if {$candidate eq $master || ![regexp "^${base}_\[0-9\]+\$" $candidate]} {
+          continue
+        }
+        replace_cell [get_cells $name] $lib_cell
+        set slack [clock_worst_slack $sizing_scene $sizing_clock]
+        if {$slack > $best + 0.001} {
+          set best $slack
+          set best_cell $candidate
+        }
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$best_cell] 0]
+      if {$best_cell ne $master} {
+        lappend sized [list $name $master $best_cell]
+        set worst $best
+        incr changed
+      }
+    }
+    puts [format "eco: sizing round %d, %d cells resized on the worst %s path in %s, worst now %.3f ns" \
+      $round $changed $sizing_clock $sizing_scene $worst]
+    if {$changed == 0} {
+      break
+    }
+  }
+  foreach entry $sized {
+    puts "eco: sized [join $entry { }]"
+  }
+  puts [format "eco: %d cells resized, worst %s slack in %s from %.3f to %.3f ns" [llength $sized] \
+    $sizing_clock $sizing_scene $sizing_start [clock_worst_slack $sizing_scene $sizing_clock]]
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
