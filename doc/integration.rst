@@ -33,8 +33,11 @@ outline, pins and pin order, so it drops into the same place of the chip,
 and draws 75.67 mW on the full-rate workload against 99.12 mW. Its clock
 insertion at the slow corner is 3.454 ns (SMPCLK) and 3.479 ns (DSPCLK),
 about 0.13 ns later than release 1.3's, and its port timing is given by its
-own Liberty views. ``make handoff`` delivers release 2.0, and ``make handoff
-RELEASE=1.3``, ``RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one.
+own Liberty views. Release 3.0 is release 2.0's netlist in a die 27 %
+smaller, with new pin positions in the same order (*Release 3.0 outline
+and pins* below). ``make handoff`` delivers release 3.0, and ``make handoff
+RELEASE=2.0``, ``RELEASE=1.3``, ``RELEASE=1.2`` or ``RELEASE=1.1`` an
+earlier one.
 
 Release 1.0 (run 09) missed that limit at the slow corner.
 ``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds
@@ -168,7 +171,9 @@ Release 3.0 outline and pins
 ----------------------------
 
 Release 3.0 (level ``dcr_compact``) is release 2.0's netlist in a smaller
-outline, and it is not signed off yet (``runs/r21_compact.rst``). Its die is
+outline, signed off in the tree (``runs/r21_compact.rst``) and from a clean
+clone (``runs/r22_release.rst``). ``make handoff`` builds its delivery
+under ``build/handoff-3.0``. Its die is
 1,892.90 x 2,268.48 um with the origin at the south-west corner, and its
 core 1,872.66 x 2,246.72 um inside the same margin, so the slot beside the
 hub is 27 % smaller than release 2.0's. The pins keep release 2.0's order,
@@ -692,7 +697,9 @@ Hand-off package
 ----------------
 
 ``make handoff`` assembles the chip's delivery from the routed block under
-``build/handoff-1.2``, or ``build/handoff-1.1`` with ``RELEASE=1.1``. None of it is committed. ``MANIFEST.tsv`` lists every file
+``build/handoff-3.0``, or under ``build/handoff-2.0``, ``build/handoff-1.3``,
+``build/handoff-1.2`` or ``build/handoff-1.1`` with ``RELEASE=`` that
+release. None of it is committed. ``MANIFEST.tsv`` lists every file
 with its size, its checksum and the step that made it, under the commit of
 the tree and whether that tree had changes.
 

@@ -170,13 +170,14 @@ standard-cell area without macros.
      - 495,848 (routed trial)
    * - ``r21_compact``
      - first whole sign-off of ``dcr_compact``, FAIL on shift hold, slew
-       and record; repairs in the ECO stage
+       and record; repairs in the ECO stage; SIGNOFF PASS at
+       ``dcr_compact`` and ``dcr_compact_half`` on the repaired layout
      - +0.583 / +0.914 sign-off
      - 0 / 0
-     - -0.015 sign-off (shift, ff)
+     - -0.015 first sign-off; +0.062 repaired (shift, ff)
      - as run 20
      - router 0; KLayout 0
-     - 508,259
+     - 508,259 first; 509,824 repaired
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
@@ -193,3 +194,6 @@ registers in one group.
 placement by unit and its global-route overflow, and
 ``compact_trial_units_open.png`` and ``compact_trial_congestion_open.png``
 its first trial with the engine bands open.
+``compact_routed.png``, ``compact_clock.png`` and ``compact_spare.png``
+show run 21's signed-off block: routed, its clock tree, and its spare
+clusters with the register file's registers.
