@@ -431,6 +431,7 @@ Python 3 with NumPy and the SAT solver `z3` (for the ECO plans) do the rest. The
     make lp-layout lp-signoff-run lp-half-signoff-run   # release 2.0: the low-power base from synthesis to GDS, and its two sign-offs
     make compact-grt               # release 3.0: the compact outline to global route
     make compact-layout compact-signoff-run compact-half-signoff-run   # release 3.0: to GDS, and its two sign-offs
+    make compact-sizing-trial      # the half-mode sizing trial on the compact block, into build/compact_sizing, with the sign-off's slack, electrical and power checks
     make signoff     # every level from a clean checkout, all eight configurations with the whole sign-off and the own scripts, the released DEFs against their digests, and a count of the steps
     make signoff-release   # while working: release 3.0's two configurations alone; only make signoff signs the block off
     make handoff     # release 3.0's delivery for chip integration (RELEASE=2.0, 1.3, 1.2 or 1.1 for an earlier one)
