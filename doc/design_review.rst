@@ -595,8 +595,11 @@ and the trial pictures. It ran only read-only scripts on those files.
        failed, with no prediction made first.
      - serious
      - The ECO stage buffers the early macro pins' gates and the longest
-       SRAM clock wires (run 21). The skew aim stays in ``tb/pending``.
-     - clock report at ``dcr_compact``; not yet run on the repaired layout
+       SRAM clock wires (run 21): DSPCLK skew 0.529 ns at ss on the
+       signed-off layout, 71 ps inside the limit. The skew aim of 0.2 ns
+       stays in ``tb/pending``.
+     - ``make compact-clock-report`` at three corners on the signed-off
+       layout (run 21)
    * - Second review: spare clusters follow a grid over the whole core, 68
        of 109 lie where little logic is, and nine targets lie past the
        core edge.
@@ -606,7 +609,7 @@ and the trial pictures. It ran only read-only scripts on those files.
      - ``make compact-spare-check``
    * - Second review: the power prediction counts only wire length.
      - minor
-     - The first sign-off gave 75.59 mW against 75.4 mW predicted within
-       1.0 mW.
+     - The first sign-off gave 75.59 mW and the signed-off layout
+       75.61 mW, against 75.4 mW predicted within 1.0 mW.
      - power check at ``dcr_compact``; run 21
 
