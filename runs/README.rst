@@ -178,6 +178,15 @@ standard-cell area without macros.
      - as run 20
      - router 0; KLayout 0
      - 508,259 first; 509,824 repaired
+   * - ``r22_release``
+     - clean-clone ``make signoff`` of all eight configurations, release
+       3.0, then the hand-off in the same clone
+     - as runs 11 to 15, 18 and 21 (the same DEFs)
+     - 0 / 0
+     - +0.062 sign-off (``dcr_compact``)
+     - as runs 14, 15, 18 and 20
+     - router 0; KLayout 0
+     - 509,824 (``dcr_compact``)
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

@@ -56,20 +56,27 @@ clock simulation, spare check with its planted faults, clock report at
 three corners, the floorplan check at 60 %, and the same check failing
 against 44 %.
 
-Release 3.0 is the layout of commit 122b959. Its clean-clone release run,
-`make signoff` over all eight configurations followed by `make handoff`
-and `make handoff-check-faults` in the same clone (run 22), had not ended
-when this was written, so release 3.0 is signed off in the tree only.
-Later commits add a sizing trial that release 3.0's settings leave off
-(below) and name the timing views only at the end of their session; the
-compact block's routed DEF and views rebuild byte for byte under both.
+Release 3.0 is **signed off**. A clean clone of commit 122b959 ran
+`make signoff` from an empty build folder and `HOME`: `SIGNOFF PASS` at all
+eight configurations (`dcr_compact` and `dcr_compact_half` among them;
+the lock check, not applicable without the locked specification beside
+the clone, passed there once it was placed beside it),
+every own script at every level, and the five released routed DEFs equal
+to their recorded digests, 72 steps passed and 0 failed in 276
+minutes; the compact block it built is byte for byte the one signed off in
+the tree. The same clone then ran `make handoff` and `make handoff-check-faults`, which passed (Liberty within 0.034 ns of flat timing, the three planted faults caught) (`runs/r22_release.rst`). Later commits add a
+sizing trial that release 3.0's settings leave off and name the timing
+views only at the end of their session; under both, the compact block's
+routed DEF and views and the five released DEFs rebuild byte for byte.
 
 Two aims of the derivative are missed and stand in `tb/pending`: DSPCLK
 skew at ss is 0.529 ns against the aim of 0.2 ns (limit 0.6 ns), after
 four attempts on the early SRAM clock pins (run 21); and the half-mode
 worst path, now the register file's error counters at +0.914 ns, is not
 shorter than release 2.0's history read at +1.018 ns (run 21 and
-`tb/pending`). Insertion (3.349 ns or less at ss) and power (at most
+`tb/pending`). A sizing trial of 21 cells on that path reaches +1.305 ns
+with full-mode setup, hold, slew and power unchanged (`make compact-sizing-trial`,
+run 21), on a layout that has not been signed off and is not release 3.0. Insertion (3.349 ns or less at ss) and power (at most
 75.67 mW) meet their aims.
 
 ## Release 2.0
