@@ -105,6 +105,30 @@ $(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256 | build/lp/src/design.json
 	  || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(LP_SYNTH_DIR)/synth.log
 
+# SYNTHESIS OF REVISION 0x05
+# The mended RTL of build/rev05/src, laid out as release 3.1. Its digest
+# covers the RTL patches of all four revisions.
+REV05_SYNTH_DIR     := build/rev05/synth
+REV05_SYNTH_NETLIST := $(REV05_SYNTH_DIR)/dcr.v
+REV05_SYNTH_SOURCES := $(addprefix build/rev05/src/,$(RTL_SOURCES))
+REV05_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) \
+  $(sort $(wildcard eco/*_rtl_*.patch)) $(sort $(wildcard eco/meco1/*_rtl_*.patch)) $(sort $(wildcard eco/lp/*_rtl_*.patch)) \
+  $(sort $(wildcard eco/rev05/*_rtl_*.patch)); } 2>&1 | sha256sum | cut -c1-64)
+
+.PHONY: rev05-synth
+rev05-synth: $(REV05_SYNTH_NETLIST)
+
+$(REV05_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo $(REV05_SYNTH_DIGEST) | cmp -s - $@ || echo $(REV05_SYNTH_DIGEST) > $@
+
+$(REV05_SYNTH_NETLIST): $(REV05_SYNTH_DIR)/inputs.sha256 | build/rev05/src/design.json
+	rm -rf $(REV05_SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(REV05_SYNTH_DIR) SYNTH_SOURCES="$(REV05_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(REV05_SYNTH_DIR)/run.json tools/synth.tcl > $(REV05_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REV05_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(REV05_SYNTH_DIR)/synth.log
+
 # SRAM VIEWS FOR LAYOUT
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
 # meets and which stops the repair at the slow corner. The layout reads these
@@ -235,8 +259,9 @@ endef
 # RELEASED LAYOUTS
 # The routed DEFs of the released levels must be those of their release
 # runs. The recorded tool versions are compared too, so that a difference
-# names its likely cause.
+# names its likely cause. RELEASED_DEF_ONLY limits the check to one DEF.
 RELEASED_DEFS := tools/released_defs.sha256
+RELEASED_DEF_ONLY ?=
 
 .PHONY: released-defs
 released-defs:
@@ -255,6 +280,7 @@ released-defs:
 	  now=$$(sha256sum "$$file" | cut -c1-64); \
 	  if [ "$$now" = "$$digest" ]; then echo "PASS $$file: $$digest"; \
 	  else echo "FAIL $$file: $$now, recorded $$digest"; status=1; fi; \
-	done < <(grep -v '^#' $(RELEASED_DEFS)); \
-	test $$count -eq 5 || { echo "FAIL: $$count digests recorded, 5 expected"; status=1; }; \
+	done < <(grep -v '^#' $(RELEASED_DEFS) | grep -F "$(RELEASED_DEF_ONLY)"); \
+	expected=$(if $(RELEASED_DEF_ONLY),1,5); \
+	test $$count -eq $$expected || { echo "FAIL: $$count digests found, $$expected expected"; status=1; }; \
 	exit $$status
