@@ -260,8 +260,8 @@ class Average:
         self.sum_real = np.zeros(LINE_COUNT, dtype=np.int64)
         self.sum_imag = np.zeros(LINE_COUNT, dtype=np.int64)
 
-    def next_refresh(self, offset):
-        if self.count == 0 or self.count >= self.length:
+    def next_refresh(self, offset, restart=False):
+        if restart or self.count == 0 or self.count >= self.length:
             self.count = 1
             self.d0 = offset
             return True
@@ -273,10 +273,10 @@ class Average:
         return bit_length(self.count - 1)
 
 
-def measurement_pass(samples, window, reference, average, first, step, table):
+def measurement_pass(samples, window, reference, average, first, step, table, restart=False):
     k, (xr, xi) = window_spectrum(samples, window.start, first, step, table)
     offset = wrap(window.start - reference.start, 32)
-    is_first = average.next_refresh(offset)
+    is_first = average.next_refresh(offset, restart)
     delta = wrap(offset - average.d0, 32)
 
     index = np.arange(LINE_COUNT, dtype=np.int64)
@@ -531,6 +531,7 @@ def run(config, samples, words):
             samples[1], window, config.first, config.step, table)
 
     average = Average(config.avg_length)
+    restart = False
     records = []
     details = []
     tail = (BUSY_RANGE[1] + PASS_WAIT + RECORD_TAIL) * rate
@@ -545,10 +546,12 @@ def run(config, samples, words):
         else:
             reference = reference_results[paired.start]
         result = measurement_pass(samples[0], window, reference, average,
-                                  config.first, config.step, table)
+                                  config.first, config.step, table, restart)
         solution = fit(result["slope"], result["mean_phase"], config.first, config.step,
                        window.peak, reference.peak, result["d0"])
         valid = window.locked and paired is not None and paired.locked
+        # A refresh that is not valid ends its average.
+        restart = not valid
         beats = pack_record(window.start, valid, result["first"], config.half_rate,
                             sequence, solution["envelope_delay"], solution["order"],
                             solution["delay"], result["mean_phase"], result["slope"])
