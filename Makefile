@@ -445,9 +445,6 @@ include compact.mk
 include handoff.mk
 
 # The levels in order, each built from the one before it.
-ifneq ($(RELEASE_ONLY),)
-SIGNOFF_LEVELS := compact compact_half
-endif
 $(foreach level,$(SIGNOFF_LEVELS),\
   $(eval $(call signoff_step,$(level),$(firstword $(SIGNOFF_STEPS_$(level))),\
     $(if $(SIGNOFF_AFTER_$(level)),$(call level_build,$(SIGNOFF_AFTER_$(level))))))\

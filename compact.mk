@@ -1,23 +1,49 @@
-# COMPACT DERIVATIVE (RELEASE 3.0)
-# Release 2.0's synthesized netlist in the derivative's outline. The same
-# stages run in build/compact with the settings of flow/settings_compact.tcl,
-# which include release 2.0's. Pin order is release 2.0's, the pin positions
-# and the outline are new.
+# COMPACT DERIVATIVE (RELEASE 3.1)
+# Revision 0x05 in the derivative's outline. The same stages run in
+# build/compact with the settings of flow/settings_compact.tcl, which include
+# release 2.0's. Pin order is release 2.0's, the pin positions and the
+# outline are release 3.0's.
+
+# REVISION 0x05
+# Revision 0x04 with the response held through an SMPCLK reset and the
+# record's validity taken over its whole average and its reference's lines.
+# Its patches in eco/rev05/ stack on those of 0x02 to 0x04 in a copy under
+# build/rev05/src, whose bench has three more runs.
+REV05 := build/rev05
+REV05_SRC := $(REV05)/src
+REV05_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/rev05/*.patch))
+REV05_DESIGN := $(REV05_SRC)/design.json
+REV05_TESTS := read_reset avg_validity lines_between
+
+$(REV05_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(REV05_PATCHES)
+	$(inputs_hash)
+
+$(REV05_DESIGN): $(REV05_SRC)/inputs.sha
+	$(call patched_copy,$(REV05_SRC),$(REV05_PATCHES),rev05)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(REV05_TESTS)
+
+rev05-src: $(REV05_DESIGN)
+
+REV05_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REV05_DESIGN)'))['files']))")
+
+# LAYOUT
 COMPACT ?= build/compact
 COMPACT_VARIANT ?= compact
 COMPACT_EXTRA := flow/settings_lp.tcl $(if $(filter-out compact,$(COMPACT_VARIANT)),flow/settings_compact.tcl)
 
-COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT) \
+COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV05_SYNTH_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT) \
   FLOW_EXTRA="$(COMPACT_EXTRA)" SPARE_FROM_ODB=$(COMPACT)/eco/dcr.odb SPARE_FROM_DEF=$(COMPACT)/final/dcr.def \
   SPARE_START=eco
 
 
-compact-grt: $(LP_DESIGN)
-	$(MAKE) --no-print-directory lp-synth
+compact-grt: $(REV05_DESIGN)
+	$(MAKE) --no-print-directory rev05-synth
 	$(COMPACT_FLOW) grt
 
-compact-layout: $(LP_DESIGN)
-	$(MAKE) --no-print-directory lp-synth
+compact-layout: $(REV05_DESIGN)
+	$(MAKE) --no-print-directory rev05-synth
 	$(COMPACT_FLOW) grt
 	$(COMPACT_FLOW) -k route eco spare spare-gds spare-views
 
@@ -29,8 +55,8 @@ compact-units-image:
 	$(COMPACT_FLOW) $(COMPACT)/place/units.png
 
 # OWN SCRIPTS
-# The layout's own checks run on the compact block. The simulations of the
-# RTL are release 2.0's, run again into the level's own folder.
+# The layout's own checks run on the compact block, and the simulations of
+# the RTL on revision 0x05.
 compact-scan:
 	$(COMPACT_FLOW) spare-scan
 
@@ -56,7 +82,7 @@ compact-check-floorplan:
 compact-check-floorplan-target:
 	@mkdir -p $(COMPACT)/check
 	@log=$(COMPACT)/check/target_44.log; \
-	if $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(LP_SYNTH_NETLIST) FLOW_VARIANT=lp \
+	if $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV05_SYNTH_NETLIST) FLOW_VARIANT=lp \
 	  compact-floorplan-check-lp > $$log 2>&1; then \
 	  echo "FAIL: the floorplan check passed the compact outline against 44 %"; exit 1; \
 	elif grep -q '^FAIL utilization: .*(target 44.0 ' $$log; then \
@@ -83,28 +109,59 @@ compact-sources:
 	@cmp $(COMPACT)/sources/dcr.sources.toml $(COMPACT_SOURCES_TOML) \
 	  || { echo "$(COMPACT_SOURCES_TOML) differs from the straps of the compact block: run make compact-power-sources"; exit 1; }
 
-compact-rate-switch: $(LP_DESIGN)
-	$(MAKE) --no-print-directory rate-switch RTL_LIST="$(LP_RTL)" OWN_DIR=$(COMPACT)/own \
-	  RATE_SWITCH_TB=$(LP_SRC)/tests/rate_switch/rate_switch_tb.sv
+compact-rate-switch: $(REV05_DESIGN)
+	$(MAKE) --no-print-directory rate-switch RTL_LIST="$(REV05_RTL)" OWN_DIR=$(COMPACT)/own \
+	  RATE_SWITCH_TB=$(REV05_SRC)/tests/rate_switch/rate_switch_tb.sv
 
-compact-reset-x: $(LP_DESIGN)
-	$(MAKE) --no-print-directory reset-x RTL_LIST="$(LP_RTL)" OWN_DIR=$(COMPACT)/own \
-	  RESET_X_TB=$(LP_SRC)/tests/reset_x/reset_x_tb.sv
+compact-reset-x: $(REV05_DESIGN)
+	$(MAKE) --no-print-directory reset-x RTL_LIST="$(REV05_RTL)" OWN_DIR=$(COMPACT)/own \
+	  RESET_X_TB=$(REV05_SRC)/tests/reset_x/reset_x_tb.sv
 
-compact-counters: $(LP_DESIGN)
+compact-counters: $(REV05_DESIGN)
 	@mkdir -p $(COMPACT)/own
-	$(call counters_sim,$(LP_SRC)/rtl/dcr_regs.v $(LP_SRC)/rtl/dcr_sync2.v,$(LP_SRC)/tests/counters/counters_tb.sv,$(COMPACT)/own)
+	$(call counters_sim,$(REV05_SRC)/rtl/dcr_regs.v $(REV05_SRC)/rtl/dcr_sync2.v,$(REV05_SRC)/tests/counters/counters_tb.sv,$(COMPACT)/own)
 
-compact-port-clocks: $(LP_DESIGN)
-	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,workload,$(COMPACT)/own)
-	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,half,$(COMPACT)/own)
-	$(call port_clocks_sim,$(LP_RTL),$(LP_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/own)
+compact-port-clocks: $(REV05_DESIGN)
+	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,workload,$(COMPACT)/own)
+	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,half,$(COMPACT)/own)
+	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/own)
+
+# The monitor must fail on the faults of release 2.0's check, planted in
+# revision 0x05's wrappers.
+compact-port-clocks-faults: $(REV05_DESIGN)
+	@for fault in $(PORT_CLOCK_FAULTS); do \
+	  rm -rf $(COMPACT)/fault && mkdir -p $(COMPACT)/fault; \
+	  tar -cf - -C $(REV05_SRC) rtl | tar -xf - -C $(COMPACT)/fault; \
+	  patch -p1 -s -d $(COMPACT)/fault < tests/faults/$$fault.patch || exit 1; \
+	  if $(MAKE) --no-print-directory compact-port-clocks-fault > /dev/null 2>&1; then \
+	    echo "compact: the port clock monitor passes $$fault"; exit 1; \
+	  elif grep -m1 'PORT CLOCKS .* edges in a cycle with enable' $(COMPACT)/fault/port_clocks_regs.log; then \
+	    echo "compact: the port clock monitor fails on $$fault"; \
+	  else echo "compact: the run fails on $$fault, but not at the port clock monitor"; exit 1; fi; \
+	done
+
+compact-port-clocks-fault:
+	$(call port_clocks_sim,$(subst $(REV05_SRC)/rtl/,$(COMPACT)/fault/rtl/,$(REV05_RTL)),$(REV05_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/fault)
+
+# RELEASE 2.0'S PINS
+# The compact levels keep release 2.0's pin order, which their sign-off reads
+# from release 2.0's routed block. That block is rebuilt here and held to the
+# digest of its release run.
+lp-reference: $(LP_DESIGN)
+	$(MAKE) --no-print-directory lp-synth
+	$(LP_FLOW) grt
+	$(LP_FLOW) route eco spare
+	$(MAKE) --no-print-directory released-defs RELEASED_DEF_ONLY=$(LP_FINAL)/dcr.def
 
 # SIGN-OFF
 COMPACT_SIGNOFF_DIR := $(BUILD)/signoff/dcr_compact
 COMPACT_HALF_SIGNOFF_DIR := $(BUILD)/signoff/dcr_compact_half
 
-compact-build: compact-layout
+# Release 2.0's block is built beside the compact one. Both read the SRAM
+# views for layout, which are written first.
+compact-build:
+	$(MAKE) --no-print-directory sram-views
+	$(MAKE) --no-print-directory -j 2 compact-layout lp-reference
 
 compact-signoff-run:
 	signoff run signoff/dcr_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_DIR)
@@ -121,10 +178,10 @@ compact-power-compare-faults:
 	  --half $(COMPACT_HALF_SIGNOFF_DIR)/report.json --out $(COMPACT)/power_faults --check "$(POWER_COMPARE)"
 
 # TRIAL
-# The half-mode aim on the compact block: release 3.0's settings with the
+# The half-mode aim on the compact block: release 3.1's settings with the
 # ECO stage's sizing of the worst SMPCLK path (flow/settings_compact_sizing.tcl),
 # built into its own folder and timed by the sign-off's slack, electrical and
-# power checks on that folder's final block. Release 3.0 does not use it.
+# power checks on that folder's final block. Release 3.1 does not use it.
 COMPACT_SIZING := $(BUILD)/compact_sizing
 
 compact-sizing-trial:
@@ -133,53 +190,52 @@ compact-sizing-trial:
 	  -D final=$(COMPACT_SIZING)/spare/final -D base=$(COMPACT_SIZING)/final --out $(BUILD)/signoff/compact_sizing
 .PHONY: compact-sizing-trial
 
-# RELEASED LAYOUTS
-# Once release 2.0 is built, the routed DEFs of releases 1.1 to 2.0 must be
-# those of their release runs.
-SIGNOFF_LEVELS += released
-SIGNOFF_STEPS_released := released-defs
-SIGNOFF_AFTER_released := lp
+# SIGN-OFF LEVELS
+# make signoff builds and signs off release 3.1 alone. Releases 1.1 to 3.0
+# keep their frozen layouts, whose levels make signoff builds and signs off
+# at commit 547d20b (README).
+SIGNOFF_LEVELS := compact compact_half
 
-SIGNOFF_LEVELS += compact
 SIGNOFF_STEPS_compact := compact-build compact-signoff-run compact-sources compact-spare-check compact-spare-check-faults \
-  compact-scan compact-rate-switch compact-reset-x compact-counters compact-port-clocks compact-clock-report \
-  compact-check-floorplan compact-check-floorplan-target
-SIGNOFF_AFTER_compact := $(if $(RELEASE_ONLY),,lp_half)
+  compact-scan compact-rate-switch compact-reset-x compact-counters compact-port-clocks compact-port-clocks-faults \
+  compact-clock-report compact-check-floorplan compact-check-floorplan-target
 
-SIGNOFF_LEVELS += compact_half
 SIGNOFF_STEPS_compact_half := compact-image compact-half-signoff-run compact-power-compare compact-power-compare-faults
 SIGNOFF_AFTER_compact_half := compact
 SIGNOFF_AFTER_RUN_compact_half := compact-power-compare compact-power-compare-faults
 
-.PHONY: compact-grt compact-layout compact-image compact-units-image compact-scan compact-spare-check \
+.PHONY: rev05-src compact-grt compact-layout compact-image compact-units-image compact-scan compact-spare-check \
   compact-spare-check-faults compact-clock-report compact-clock-breakdown compact-check-floorplan \
   compact-check-floorplan-target compact-floorplan-check-lp compact-power-sources compact-sources compact-rate-switch \
-  compact-reset-x compact-counters compact-port-clocks compact-build compact-signoff-run compact-half-signoff-run \
-  compact-power-compare compact-power-compare-faults
-
-# While working, the newest release's two configurations alone. Only make
-# signoff signs the block off.
-signoff-release:
-	$(MAKE) --no-print-directory signoff RELEASE_ONLY=1
-.PHONY: signoff-release
+  compact-reset-x compact-counters compact-port-clocks compact-port-clocks-faults compact-port-clocks-fault \
+  lp-reference compact-build compact-signoff-run compact-half-signoff-run compact-power-compare compact-power-compare-faults
 
 # CONTINUOUS INTEGRATION
-# The derivative's flow to global placement with the floorplan check at its
-# own target and against 44 %, the equivalence of its placed netlist and its
-# early sign-off.
-ci-compact-flow: $(LP_DESIGN)
+# Revision 0x05's function and own simulations, the derivative's flow to
+# global placement with the floorplan check at its own target and against
+# 44 %, the equivalence of its placed netlist and its early sign-off.
+ci-rev05:
 	@status=0; \
-	$(MAKE) --no-print-directory lp-synth || exit 1; \
+	$(MAKE) --no-print-directory rev05-src || exit 1; \
+	signoff run signoff/dcr_compact.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out $(CI_DIR)/rev05 || status=1; \
+	$(MAKE) --no-print-directory compact-counters || status=1; \
+	exit $$status
+
+ci-compact-flow: $(REV05_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory rev05-synth || exit 1; \
 	$(COMPACT_FLOW) ci-flow || status=1; \
 	$(MAKE) --no-print-directory compact-check-floorplan-target || status=1; \
 	exit $$status
 
-ci-compact-equiv: $(LP_DESIGN)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT)/place/dcr.v EQUIV_RTL="$(LP_RTL)" EQUIV_SYNTH=$(LP_SYNTH_DIR) \
+ci-compact-equiv: $(REV05_DESIGN)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT)/place/dcr.v EQUIV_RTL="$(REV05_RTL)" EQUIV_SYNTH=$(REV05_SYNTH_DIR) \
 	  EQUIV_GOLDEN_X=dont_care EQUIV_DIR=$(CI_DIR)/compact_equiv
 
 ci-compact-early:
 	signoff run signoff/dcr_compact.toml --early $(COMPACT)/place/dcr.def --out $(CI_DIR)/compact_early
 
-CI_STEPS += ci-compact-flow ci-compact-equiv ci-compact-early
-.PHONY: ci-compact-flow ci-compact-equiv ci-compact-early
+CI_STEPS += ci-rev05 compact-rate-switch compact-reset-x compact-port-clocks compact-port-clocks-faults \
+  ci-compact-flow ci-compact-equiv ci-compact-early
+.PHONY: ci-rev05 ci-compact-flow ci-compact-equiv ci-compact-early

@@ -180,8 +180,6 @@ ci-lp-equiv: $(LP_DESIGN)
 ci-lp-early:
 	signoff run signoff/dcr_lp.toml --early $(LP)/place/dcr.def --out $(CI_DIR)/lp_early
 
-# Release 2.0's flow to global placement, its equivalence and its early
-# sign-off (ci-lp-flow, ci-lp-equiv, ci-lp-early) have given way to the
-# derivative's in CI. make signoff rebuilds release 2.0's layout and checks
-# its routed DEF against the release run's.
-CI_STEPS += ci-lp lp-rate-switch lp-reset-x lp-port-clocks lp-port-clocks-faults
+# Release 2.0's checks in CI have given way to release 3.1's. make signoff
+# rebuilds release 2.0's routed block for its pins and checks it against the
+# release run's.

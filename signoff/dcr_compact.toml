@@ -1,5 +1,5 @@
 include = ["signoff/dcr_compact.limits.toml", "signoff/dcr_compact.sources.toml"]
-design = "build/lp/src/design.json"
+design = "build/rev05/src/design.json"
 patience = 3
 
 [vars]
@@ -7,7 +7,7 @@ final = "build/compact/spare/final"
 base = "build/compact/final"
 
 [files]
-synth = "build/lp/synth/dcr.v"
+synth = "build/rev05/synth/dcr.v"
 def = "$final/dcr.def"
 gds = "$final/dcr.gds"
 
@@ -34,8 +34,8 @@ name = "shift"
 sdc = ["constraints/dcr_shift.sdc"]
 
 # FROZEN BASE
-# Release 2.0's netlist in the derivative's outline. Pins and outline are
-# new, and the pin order is release 2.0's.
+# Revision 0x05 in the derivative's outline, with release 3.0's pins and
+# outline and release 2.0's pin order.
 [frozen]
 start = "build/lp/spare/final/dcr.def"
 keep = ["pin_order"]
@@ -46,7 +46,27 @@ keep = ["pin_order"]
 [[fault]]
 name = "sram_port_gate_late"
 patch = "tests/faults/sram_port_gate_late.patch"
-build = "make lp-src"
+build = "make rev05-src"
+fails = "bench"
+
+# Each mend of revision 0x05 undone alone. The bench's runs read_reset,
+# avg_validity and lines_between must fail on them.
+[[fault]]
+name = "regs_response_reset"
+patch = "tests/faults/regs_response_reset.patch"
+build = "make rev05-src"
+fails = "bench"
+
+[[fault]]
+name = "seq_average_kept"
+patch = "tests/faults/seq_average_kept.patch"
+build = "make rev05-src"
+fails = "bench"
+
+[[fault]]
+name = "seq_lines_unchecked"
+patch = "tests/faults/seq_lines_unchecked.patch"
+build = "make rev05-src"
 fails = "bench"
 
 [[inserted]]
@@ -102,4 +122,4 @@ reason = "request payload, held from the rise of the request until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
-reason = "response, held while the acknowledge is high, taken when the synchronized acknowledge rises"
+reason = "response, held while the acknowledge is high and, having no reset, through an SMPCLK reset, taken when the synchronized acknowledge rises"

@@ -1,5 +1,5 @@
 include = ["signoff/dcr_compact_half.limits.toml", "signoff/dcr_compact.sources.toml"]
-design = "build/lp/src/design.json"
+design = "build/rev05/src/design.json"
 patience = 3
 
 [vars]
@@ -7,7 +7,7 @@ final = "build/compact/spare/final"
 base = "build/compact/final"
 
 [files]
-synth = "build/lp/synth/dcr.v"
+synth = "build/rev05/synth/dcr.v"
 def = "$final/dcr.def"
 gds = "$final/dcr.gds"
 
@@ -93,4 +93,4 @@ reason = "request payload, held from the rise of the request until the acknowled
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rsp_rdata", "u_regs.rsp_err"]
-reason = "response, held while the acknowledge is high, taken when the synchronized acknowledge rises"
+reason = "response, held while the acknowledge is high and, having no reset, through an SMPCLK reset, taken when the synchronized acknowledge rises"
