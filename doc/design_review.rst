@@ -613,3 +613,50 @@ and the trial pictures. It ran only read-only scripts on those files.
        75.61 mW, against 75.4 mW predicted within 1.0 mW.
      - power check at ``dcr_compact``; run 21
 
+
+Review of revision 0x05
+-----------------------
+
+Revision 0x05 (release 3.1) holds the APB response through an SMPCLK reset,
+ends an average at a refresh that is not valid, and marks a record invalid
+when its reference result was fitted over other lines. A reviewer with no
+part in the change read the patch, the reference model's change and both
+revisions' RTL, and tried to break the three mends. It swept ``smp_rst_n``
+across 2,000 accesses per run (reads of ``THRESHOLD``, a twiddle entry,
+``HIST_DATA`` and ``OVERRUNS``, and a write) at full rate, at half rate and
+with a slow PCLK, with pulses of 40 ns and 0.7 ns, and ran a unit
+testbench of the sequencer at ``AVG_LENGTH`` 4 and the bench's ``regs``,
+``smp_reset`` and ``p_reset`` runs. It did not run the mends with overruns
+or at half rate on the whole block, or a ``presetn`` sweep. Every read
+ended with ``pslverr`` or the value held at the answer, the clear of a
+count never used counts from before a reset, and the sequencer's records
+followed the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A write of ``THRESHOLD`` met 0 to 2.6 ns after its setup edge by an
+       ``smp_rst_n`` pulse of 0.7 ns ends with ``pslverr``, yet the write
+       takes effect, because the SMPCLK side leaves reset and drains before
+       the PCLK side has seen the reset. Revision 0x04 does the same.
+     - minor
+     - None in the RTL, since the mend was limited to the three faults.
+       The integration notes ask for ``smp_rst_n`` low for at least two
+       PCLK and four SMPCLK periods, and list the case.
+     - not covered by a test; the reviewer's sweep, with no failure at
+       40 ns
+   * - (Found while the documents were corrected.) After ``CTRL.enable`` is
+       set again, ``CTRL.search`` or a ``PERIOD`` write, a measurement
+       window that closes before the first new reference window pairs with
+       the reference result from before the restart, and its record can be
+       marked valid. Every revision does this.
+     - serious
+     - None in the RTL, since the mend was limited to the three faults.
+       The integration notes tell software to discard the first record
+       after a restart and the rest of its average.
+     - not covered by a test; read from the RTL, not simulated

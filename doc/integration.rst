@@ -10,7 +10,7 @@ within the 3.5 ns insertion limit at every corner, with 3.314 ns on SMPCLK and
 3.349 ns on DSPCLK at the slow corner. No item stays open. These notes give
 what the chip must provide and what it can expect at the block's edge.
 
-Three releases of the block exist. Release 1.1 (commit b2b13c6) carries
+Six releases of the block exist. Release 1.1 (commit b2b13c6) carries
 revision 0x01 of the register file. Release 1.2 carries revision 0x02, in
 which ``OVERRUNS`` and ``DROPS`` stop at 0xFFFF and a read clears the counts
 that it returned (*Wincanton-DCR interface*, section *Error counters*). It
@@ -35,9 +35,15 @@ insertion at the slow corner is 3.454 ns (SMPCLK) and 3.479 ns (DSPCLK),
 about 0.13 ns later than release 1.3's, and its port timing is given by its
 own Liberty views. Release 3.0 is release 2.0's netlist in a die 27 %
 smaller, with new pin positions in the same order (*Release 3.0 outline
-and pins* below). ``make handoff`` delivers release 3.0, and ``make handoff
-RELEASE=2.0``, ``RELEASE=1.3``, ``RELEASE=1.2`` or ``RELEASE=1.1`` an
-earlier one.
+and pins* below). Release 3.1 carries revision 0x05, which mends three
+functional faults of revisions 0x01 to 0x04 (*Known limitations and
+estimates* below). It is laid out again from synthesis in release 3.0's
+outline (level ``dcr_compact``, and ``dcr_compact_half`` for half-rate
+power), with release 3.0's pins and pin positions. The layouts of releases
+1.1 to 3.0 are frozen and keep those faults. ``make handoff`` delivers
+release 3.1, and ``make handoff RELEASE=2.0``, ``RELEASE=1.3``,
+``RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one. Release 3.0's delivery
+is built at commit 547d20b.
 
 Release 1.0 (run 09) missed that limit at the slow corner.
 ``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds
@@ -181,7 +187,8 @@ layers and sizes on the shortened west and south edges, so the chip's
 wiring to the hub must be redrawn. West pins are about 10.77 um apart and
 south pins about 8.68 um apart. The positions below are pin centres measured
 with ``scripts/pin_table.py`` on the compact floorplan's DEF, which the
-later stages keep.
+later stages keep. Release 3.1 keeps the same outline, pins and pin
+positions.
 
 West edge, x = 0, from north to south:
 
@@ -479,7 +486,7 @@ At power-up:
 3. Release both.
 4. Read ``ID`` until it returns the revision's value (0x4443_5201 for
    release 1.1, 0x4443_5202 for release 1.2, 0x4443_5203 for release 1.3,
-   0x4443_5204 for release 2.0)
+   0x4443_5204 for releases 2.0 and 3.0, 0x4443_5205 for release 3.1)
    without ``pslverr``. Until the
    DSPCLK reset has been released every access ends at once with ``pslverr``
    and changes nothing.
@@ -498,8 +505,11 @@ A reset of one domain alone:
    * - ``smp_rst_n`` alone
      - every register returns to reset, the configuration and the record
        buffer included, the digitizer input is ignored and ``res_valid`` is
-       low throughout
-     - an access in progress ends with ``pslverr``
+       low throughout. The history and the twiddle table keep their contents
+     - an access in progress ends with ``pslverr``, or with ``pslverr`` low
+       if the SMPCLK side answered it before the reset. A read then returns
+       the value that the register held at that answer (release 3.1, see
+       *Known limitations and estimates* for earlier releases)
      - ends at once with ``pslverr`` until the DSPCLK reset is released, and
        completes normally after that, when the configuration must be written
        again
@@ -775,6 +785,45 @@ every mode and corner passed with no missing arc.
 
 Known limitations and estimates
 -------------------------------
+
+Releases 1.1 to 3.0 (revisions 0x01 to 0x04) carry three functional faults.
+Their layouts are frozen, so software must work around them. Release 3.1
+(revision 0x05) mends all three.
+
+- A register read that meets the assertion of ``smp_rst_n`` can complete
+  with ``pslverr`` low and a value that the register never held, such as 0
+  or a mix of its bits and zeros. Reads of ``OVERRUNS`` and ``DROPS`` are
+  affected too. Software must treat a read that may have met ``smp_rst_n``
+  as failed, and read again after the reset.
+- An invalid refresh (either window below ``THRESHOLD``, or a measurement
+  window that closed before any reference result since reset) does not end
+  its average. The later records of that average are marked
+  valid, but their delay can be wrong by hundreds of samples. Software must
+  discard every record from an invalid one up to the next record that
+  starts an average (status bit 1).
+- A ``LINES`` write that lands between a reference pass and the measurement
+  pass paired with it gives a record marked valid whose lines were rotated
+  by a reference result fitted over other lines. When the windows are far
+  apart, most writes made while running do this. Software must discard
+  every record of the first average that starts after a ``LINES`` write,
+  up to the second record with status bit 1.
+
+Two more limitations hold in every revision, release 3.1 included:
+
+- ``smp_rst_n`` must stay low for at least two PCLK periods and four SMPCLK
+  periods (90 ns at the nominal clocks). A shorter pulse that meets the
+  setup phase of a write can let the write take effect although the access
+  ends with ``pslverr``. A simulation of revision 0x05 showed it with a
+  0.7 ns pulse, and never with a 40 ns one.
+- A measurement window pairs with the latest finished reference result,
+  and no restart clears that result. After ``CTRL.enable`` is set again,
+  after ``CTRL.search`` or after a ``PERIOD`` write, a measurement window
+  that closes before the first new reference window pairs with the
+  reference result from before the restart, and its record can be marked
+  valid with a wrong delay. Software must discard the first record after
+  such a restart and the later records of its average, up to the next
+  record with status bit 1. This follows from the RTL and has not been
+  simulated.
 
 - Clock insertion at ss_100C_1v60 is 3.349 ns on DSPCLK and 3.314 ns on
   SMPCLK, 0.15 ns inside the 3.5 ns limit. The tree moved by 0.1 to 0.15 ns

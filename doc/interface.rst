@@ -2,11 +2,15 @@ Wincanton-DCR interface
 =======================
 
 This document gives what is seen at the ports and registers of the block, in
-revision 0x04 (release 2.0). Revision 0x04 is revision 0x03 (release 1.3)
-with gated SRAM port clocks, and only its ``ID`` differs. Revisions 0x01
-(release 1.1) and 0x02 (release 1.2) differ in their error counters,
-``STATUS`` bit 5 and ``ID``, which *Error counters* sets side by side. The
-arithmetic behind the record fields is in *Wincanton-DCR implementation plan*.
+revision 0x05 (release 3.1). Revision 0x04 (releases 2.0 and 3.0) is revision
+0x03 (release 1.3) with gated SRAM port clocks, and only its ``ID`` differs.
+Revision 0x05 differs from revision 0x04 in ``ID``, in the outcome of a read
+met by ``smp_rst_n`` and in the validity of records. Revisions 0x01 to 0x04
+behave there as *Wincanton-DCR integration notes*, section *Known limitations
+and estimates*, describes. Revisions 0x01 (release 1.1) and 0x02 (release 1.2)
+also differ in their error counters, ``STATUS`` bit 5 and ``ID``, which
+*Error counters* sets side by side. The arithmetic behind the record fields
+is in *Wincanton-DCR implementation plan*.
 
 Ports
 -----
@@ -140,10 +144,31 @@ APB access
 ----------
 
 Every access to a register, the twiddle table or the history crosses to
-SMPCLK. The access phase therefore lasts about four PCLK cycles and two to
-four SMPCLK cycles, and ``pready`` rises once the result is back. ``pslverr``
-and ``prdata`` are valid with ``pready``. ``prdata`` is zero after a write or
-an error.
+SMPCLK, and ``pready`` rises once the result is back. At PCLK 50 MHz and
+SMPCLK 80 MHz the access phase lasts from five PCLK cycles up to the bounds
+below. They are derived from the handshake, with one cycle of phase and one
+of late capture at each synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - largest access phase, PCLK cycles
+     - following another access at once
+   * - register
+     - 7
+     - 11
+   * - ``HIST_DATA``
+     - 8 at full rate, 9 at half rate
+     - 12 at full rate, 13 at half rate
+   * - ``TWIDDLE[i]``
+     - 10 at full rate, 11 at half rate
+     - 14 at full rate, 15 at half rate
+
+An access that follows another at once also waits for the acknowledge of the
+previous one to fall, which adds up to four cycles. ``pslverr`` and
+``prdata`` are valid with ``pready``. ``prdata`` is zero after a write or an
+error.
 
 An access ends at once (``pready`` in the first cycle of the access phase)
 with ``pslverr`` high while the SMPCLK side is in reset, including the
@@ -168,9 +193,10 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4443_5204
-     - block code and revision (0x4443_5203 in revision 0x03, 0x4443_5202
-       in revision 0x02, 0x4443_5201 in revision 0x01)
+     - 0x4443_5205
+     - block code and revision (0x4443_5204 in revision 0x04, 0x4443_5203
+       in revision 0x03, 0x4443_5202 in revision 0x02, 0x4443_5201 in
+       revision 0x01)
    * - 0x004
      - ``CTRL``
      - RW
@@ -183,7 +209,10 @@ Registers
      - 0x0000_0004
      - 0 measurement locked, 1 reference locked, 2 idle, 3 DSPCLK at half
        rate, 4 a reference result exists, 5 ``count_full``: an error count
-       is at 0xFFFF (revision 0x03, reads 0 before)
+       is at 0xFFFF (revision 0x03, reads 0 before). Bits 0 and 1 rise when
+       the channel's search finds a peak at or above ``THRESHOLD`` and stay
+       high through the waits and windows that follow, until the channel
+       searches again or stops
    * - 0x00C
      - ``PERIOD``
      - RW
@@ -228,8 +257,10 @@ Registers
    * - 0x02C
      - ``HIST_DATA``
      - RO
-     - 0
-     - history entry at ``HIST_ADDR``: 31:16 magnitude, 15:0 phase
+     - none
+     - history entry at ``HIST_ADDR``: 31:16 magnitude, 15:0 phase. An entry
+       is undefined until a measurement pass writes it, and ``smp_rst_n``
+       leaves the history as it is
    * - 0x800 + 4i
      - ``TWIDDLE[i]``
      - RW
@@ -240,8 +271,9 @@ Unused bits read as zero and are ignored on writes. RC registers are read
 only and cleared by a read, as *Error counters* below describes. ``RECORDS``
 wraps at 2^16. Reserved fields of a written value are not checked.
 
-- ``CTRL.enable`` starts the search on both channels. Clearing it stops
-  each channel after an open window has closed.
+- ``CTRL.enable`` controls the search on both channels. A change of
+  ``enable`` from 0 to 1 starts the search, and writing 1 again changes
+  nothing. Clearing it stops each channel after an open window has closed.
 - ``CTRL.half_rate`` selects DSPCLK at SMPCLK / 2. The switch takes effect
   within two SMPCLK cycles, and ``STATUS`` bit 3 follows the clock.
 - A write of ``PERIOD`` restarts the search on both channels.
@@ -266,23 +298,28 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
      - revision 0x01 (release 1.1)
      - revision 0x02 (release 1.2)
      - revision 0x03 (release 1.3)
-     - revision 0x04 (release 2.0)
+     - revision 0x04 (releases 2.0 and 3.0)
+     - revision 0x05 (release 3.1)
    * - ``ID``
      - 0x4443_5201
      - 0x4443_5202
      - 0x4443_5203
      - 0x4443_5204
+     - 0x4443_5205
    * - event with a count at 0xFFFF
      - the count wraps to 0
      - the count stays at 0xFFFF
      - the count stays at 0xFFFF
+     - as revision 0x03
      - as revision 0x03
    * - read of ``OVERRUNS`` or ``DROPS``
      - returns the counts and changes nothing
      - returns the counts and clears the counts that it returned
      - as revision 0x02
      - as revision 0x02
+     - as revision 0x02
    * - write of ``OVERRUNS`` or ``DROPS``
+     - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
      - ``pslverr``, nothing changes
@@ -293,7 +330,9 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
      - ``count_full``, high while either half of ``OVERRUNS`` or ``DROPS``
        is at 0xFFFF
      - as revision 0x03
+     - as revision 0x03
    * - ``RECORDS``
+     - wraps, never cleared
      - wraps, never cleared
      - wraps, never cleared
      - wraps, never cleared
@@ -330,18 +369,16 @@ outcomes:
      - outcome
    * - ``presetn`` before the data reaches ``prdata``
      - nothing is cleared and the read ends without data
-   * - ``presetn`` in the PCLK cycle in which ``pready`` is high
-     - the counts that the read returned are cleared, although the APB
-       master, which is reset with the APB side, may not take them. All
-       counts of that read can be lost
-   * - ``presetn`` within one PCLK cycle after the read completed
-     - the clear may be skipped, and the next read returns those counts
-       again
+   * - ``presetn`` in the PCLK cycle in which ``pready`` is high, or within
+       one PCLK cycle after it
+     - the clear may or may not happen. The counts that the read returned
+       can be lost, since the APB master is reset with the APB side and may
+       not take them, or the next read can return them again
    * - ``smp_rst_n``
      - every count returns to 0 with the rest of the SMPCLK side. A read
-       whose acknowledge has reached the PCLK side in the two PCLK cycles
-       before the reset completes with ``prdata`` 0 and ``pslverr`` low
-       (as in revision 0x01), and any other read ends with ``pslverr``
+       that the SMPCLK side answered before the reset may complete with
+       ``pslverr`` low and the counts as they stood at that answer, and any
+       other read ends with ``pslverr``
 
 These hold with ``test_mode`` low. With ``test_mode`` high the reset
 synchronizers are bypassed, and a ``presetn`` pulse shorter than one SMPCLK
@@ -368,7 +405,10 @@ stays high.
    * - 0
      - 31:16
      - status: 0 valid, 1 first refresh of an average, 2 DSPCLK at half rate
-       when the measurement window closed; other bits zero
+       when the measurement window closed; other bits zero. A record is
+       valid when, in every refresh of its average, both windows were
+       locked and the reference result had been fitted over the lines that
+       the measurement pass took
    * - 0
      - 15:0
      - sequence number, counting records produced since reset
@@ -403,10 +443,14 @@ Where requests meet
      - outcome
    * - write of ``LINES`` or ``AVG_LENGTH`` while a pass runs
      - the running pass keeps the values it latched at its start; the next
-       pass uses the new values and starts a new average
+       pass uses the new values and starts a new average. A measurement
+       pass on lines other than those of its reference result gives an
+       invalid record, and the next record starts a new average. Records
+       are valid again once a reference pass on the new lines has finished
    * - write of ``PERIOD`` or ``THRESHOLD`` while a window is open
-     - the open window completes unchanged; ``THRESHOLD`` applies to the next
-       comparison, ``PERIOD`` restarts the search after the close
+     - the open window completes; ``THRESHOLD`` applies to the next
+       comparison, for an open window the one at its close, and ``PERIOD``
+       restarts the search after the close
    * - twiddle write or read while an engine, the correction unit or the fit
      - ``pslverr`` and no change; ``STATUS.idle`` shows when the table is
        free. Between the idle check and the table write the DSPCLK side gives
@@ -426,8 +470,11 @@ Where requests meet
      - no word is lost and no DSPCLK phase is shorter than 6.25 ns; the FFT
        runs on at the new rate
    * - ``smp_rst_n`` alone
-     - SMPCLK and DSPCLK logic and the configuration return to reset; an
-       APB access in progress ends with ``pslverr``; accesses until the
+     - SMPCLK and DSPCLK logic and the configuration return to reset, and
+       the history and the twiddle table keep their contents; an APB access
+       in progress ends with ``pslverr``, or with ``pslverr`` low if the
+       SMPCLK side answered it before the reset, a read then returning the
+       value that the register held at that answer; accesses until the
        DSPCLK reset is released end at once with ``pslverr``; ``res_valid``
        is low throughout
    * - ``presetn`` alone

@@ -88,6 +88,7 @@ Each channel runs this sequence, counting only valid words:
 A restart (``CTRL.search``, a write of ``PERIOD``) applies at once in search
 and wait, and at the close in a window. Clearing ``CTRL.enable`` stops a
 channel at the next word in search or wait, and after the close in a window.
+Setting it again before that close cancels the stop.
 ``PERIOD`` must be at least 2,048, so a channel's windows never overlap.
 
 The offset between the two channels' centerbursts is the coarse time of
@@ -224,8 +225,9 @@ Reference pass
 For each line i, the split gives X, and vectoring of X gives the phase
 ``psi_i``. The phases are unwrapped and summed (see below), and the solve
 gives the reference result: the slope ``a_r``, the phase at line 0
-``b_r = 256 * pbar - ((a_r * 255) >>> 1)`` (LSB 2^-24 turn), and the window
-start ``S_r``, peak ``E_r`` and lock flag of the window. A pass takes about
+``b_r = 256 * pbar - ((a_r * 255) >>> 1)`` (LSB 2^-24 turn), the window
+start ``S_r``, peak ``E_r`` and lock flag of the window, and the
+``LINES.first`` and ``LINES.step`` that the pass took. A pass takes about
 256 + 40 DSP cycles, and its solve about 70.
 
 Measurement pass
@@ -267,7 +269,8 @@ holds ``mag_i >>> 1`` in bits 31:16 and ``psi_i`` in bits 15:0. The history
 thus keeps the last two refreshes.
 
 An average starts afresh after reset, on ``CTRL.avg_restart``, on a write
-of ``LINES`` or ``AVG_LENGTH``, and after ``AVG_LENGTH`` refreshes.
+of ``LINES`` or ``AVG_LENGTH``, after ``AVG_LENGTH`` refreshes, and after a
+refresh that is not valid (see *Fit and integer order*).
 
 Unwrapping and sums
 -------------------
@@ -325,23 +328,35 @@ the window offset d0 gives the mean line, because the delta term removes only
 later moves. ``pc`` takes that phase out and keeps the result within one turn,
 so N counts the carrier turns of the whole delay.
 
-A record is valid when both its measurement window and its paired reference
-window were locked. Without any reference result since reset, the pass uses
-``a_r = b_r = 0``, ``S_r = S_m`` and ``E_r = E_m``, and the record is invalid.
+A refresh is valid when its measurement window and its paired reference
+window were both locked, a reference result exists, and that result was
+fitted over the lines that the measurement pass takes (the same
+``LINES.first`` and ``LINES.step``). A refresh that is not valid ends its
+average, so a record is valid only when every refresh of its average was
+valid, and only then is its status bit 0 set. Without any reference
+result since reset, the pass uses ``a_r = b_r = 0``, ``S_r = S_m`` and
+``E_r = E_m``, and the record is invalid.
 
 Sequencing and pairing
 ----------------------
 
-A channel's banks are busy from the first pair of its window until its pass
-has finished. The correction unit and the fit serve one pass at a time. A pass
-whose FFT has finished starts when they are free, and a reference pass goes
-first when both become ready in the same cycle.
+A channel's banks are busy from the first pair of its window until the fit
+of its pass has finished (the solve, for a reference pass). The correction
+unit and the fit serve one pass at a time. A pass whose FFT has finished
+starts when they are free, and a reference pass goes first when both become
+ready in the same cycle. A reference pass that becomes ready behind a
+measurement pass waits for that pass and its fit.
 
 A measurement window pairs with the latest reference window that closed in the
 same DSP cycle or earlier. If that window's pass has not finished, the
 measurement pass waits for it. A reference window that closes later does not
 take part, even if its pass ends first. The reference model uses the same
-rule, so the pairing follows from the window positions alone.
+rule, so at full rate the pairing follows from the window positions alone.
+At half rate, when the reference window's last word comes one SMPCLK cycle
+after the measurement window's, the two closes can reach the sequencer at
+one DSPCLK edge or at two, depending on the DSPCLK phase, which no port
+shows. The record then refers to that reference burst or to the one a
+period earlier.
 
 Refresh timing
 --------------
@@ -365,12 +380,22 @@ to the last beat of its record, with ``res_ready`` high.
    * - total
      - at most 6,030 of 6,600
 
-A channel's banks are free at most 5,870 DSP cycles after its window closes.
-At full rate with ``PERIOD`` = 8,000 the next window of the channel opens
-6,976 words after the close, so it always finds the banks free, whatever the
-offset between the channels. At half rate the same holds with ``PERIOD`` =
-16,000, since 5,870 DSP cycles are 11,740 words. The testbench measures the
-figure ``refresh_dsp_cycles`` on every refresh of its workload.
+A channel's banks are free at most 5,990 DSP cycles after its window
+closes. This bound is derived from the schedule. After its FFT (at most
+5,200 cycles) a pass can wait for the other channel's pass and its fit,
+when that pass started first or both became ready together. A measurement
+pass with its fit, up to the release of the banks, takes at most 420
+cycles, and a reference pass with its solve at most 370, so either channel
+is free within 5,200 + 420 + 370 = 5,990 cycles. The RTL's own cycle
+counts are lower: 5,515 cycles for a reference channel alone, 5,593 for a
+measurement channel alone, and about 5,935 for either channel when its
+pass waits for the other's. At full rate with
+``PERIOD`` = 8,000 the next window of the channel opens 6,976 words after
+the close, so it always finds the banks free, whatever the offset between
+the channels. At half rate the same holds with ``PERIOD`` = 16,000, since
+5,990 DSP cycles are 11,980 words and the next window opens 14,976 words
+after the close. The testbench measures the figure ``refresh_dsp_cycles``
+on every refresh of its workload.
 
 Clocking
 --------
@@ -488,10 +513,15 @@ from its pin, so shifting never clears a chain.
 PCLK is the only asynchronous clock. Every register access crosses through one
 request and acknowledge handshake with two-flop synchronizers. The request
 payload (address, write data, direction) is held in registers without reset,
-and stays stable from the request's rise to the acknowledge's fall. Each side
+and stays stable from the request's rise to the acknowledge's fall. The
+response (read data and error flag) is held in registers without reset as
+well, and stays as the SMPCLK side answered until its next answer. Each side
 learns of the other side's reset through a two-flop synchronizer and then
 clears its own half synchronously, so no register of either side changes
 inside its setup window when the other side's reset asserts. The PCLK side
+can still take the response up to two PCLK cycles after an SMPCLK reset has
+cleared the acknowledge, so a read met by that reset returns either the
+value that the register held at the answer or ``pslverr``. The PCLK side
 raises a new request only when the acknowledge it sees is low and the SMPCLK
 side is out of reset. Until the DSPCLK reset has been released, every APB
 access completes at once with ``pslverr`` high.

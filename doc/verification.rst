@@ -95,7 +95,9 @@ the close of the last listed measurement window and before the next one
 closes, and it refuses a case in which a window opens while its banks may or
 may not be free. That range is 5,100 to 6,300 DSP cycles after the previous
 close of the channel, and it ends at 6,900 when the other channel closed from
-700 DSP cycles before to 4 after that close.
+700 DSP cycles before to 4 after that close. Either range contains the bound
+of 5,990 DSP cycles that *Wincanton-DCR implementation plan*, section
+*Refresh timing*, derives for the release of a channel's banks.
 
 Three cases aim at corners of the capture, the gearbox and the correction
 unit:
@@ -381,6 +383,32 @@ did on revision 0x03 (``make signoff``, level ``lp``). Half-rate power is
 compared with full-rate power of the same layout by
 ``scripts/power_compare.py``, which fails on four planted reports (half
 above full, half equal to full, another layout, no power figure).
+
+Revision 0x05, response and record validity
+-------------------------------------------
+
+Release 3.1 is verified on a copy with the patches of ``eco/``,
+``eco/meco1/``, ``eco/lp/`` and then ``eco/rev05/`` applied (``make
+rev05-src``, under ``build/rev05/src``). Every run and check of revision
+0x04 stays, and ``ID`` is expected as 0x4443_5205 in the bench, the reset
+simulation and the counter simulation. Revision 0x05's bench patch adds
+three runs, and no result of them is recorded yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``read_reset``
+     - ``smp_rst_n`` swept across reads of ``THRESHOLD`` and ``PERIOD``;
+       every access ends with ``pslverr`` or with the value that the
+       register held
+   * - ``avg_validity``
+     - the stimulus of offset7990 at ``AVG_LENGTH`` 2 and of ref_lost at
+       ``AVG_LENGTH`` 8; every record marked valid gives the delay
+   * - ``lines_between``
+     - a ``LINES`` write between a reference pass and its measurement pass
+       gives an invalid record, and later records are valid again
 
 Coverage
 --------
