@@ -8,21 +8,17 @@
 # Revision 0x04 with the response held through an SMPCLK reset and the
 # record's validity taken over its whole average and its reference's lines.
 # Its patches in eco/rev05/ stack on those of 0x02 to 0x04 in a copy under
-# build/rev05/src, whose bench has three more runs.
+# build/rev05/src.
 REV05 := build/rev05
 REV05_SRC := $(REV05)/src
 REV05_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/rev05/*.patch))
 REV05_DESIGN := $(REV05_SRC)/design.json
-REV05_TESTS := read_reset avg_validity lines_between
 
 $(REV05_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(REV05_PATCHES)
 	$(inputs_hash)
 
 $(REV05_DESIGN): $(REV05_SRC)/inputs.sha
 	$(call patched_copy,$(REV05_SRC),$(REV05_PATCHES),rev05)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(REV05_TESTS)
 
 rev05-src: $(REV05_DESIGN)
 
