@@ -338,9 +338,9 @@
 +    real truth;
 +    real worst;
 +    target[0] = 1;
-+    lines[0] = 32'h0000_0100;               // first 256, step 0
++    lines[0] = 32'h0000_0080;               // first 128, step 0: the step alone changes
 +    target[1] = 3;
-+    lines[1] = 32'h0000_012C;               // first 300, step 0
++    lines[1] = 32'h0000_012C;               // first 300, step 0: the first line alone changes
 +    load_case("offset2000");
 +    if (expected_count < 5)
 +      fail("case offset2000 lists fewer than five records");
