@@ -176,10 +176,15 @@ has a buffer beside its pin.
 Release 3.0 outline and pins
 ----------------------------
 
-Release 3.0 (level ``dcr_compact``) is release 2.0's netlist in a smaller
-outline, signed off in the tree (``runs/r21_compact.rst``) and from a clean
-clone (``runs/r22_release.rst``). ``make handoff`` builds its delivery
-under ``build/handoff-3.0``. Its die is
+Release 3.0 (level ``dcr_compact`` at commit 547d20b) is release 2.0's
+netlist in a smaller outline, signed off in the tree
+(``runs/r21_compact.rst``) and from a clean clone
+(``runs/r22_release.rst``). Release 3.1 is revision 0x05 laid out again
+in the same outline (``runs/r23_rev05.rst``). Its clock insertion at the
+slow corner is 3.193 ns on SMPCLK and 3.474 ns on DSPCLK, and it draws
+75.47 mW on the full-rate workload; its port timing is given by its own
+Liberty views, which ``make handoff`` builds under ``build/handoff-3.1``.
+The die is
 1,892.90 x 2,268.48 um with the origin at the south-west corner, and its
 core 1,872.66 x 2,246.72 um inside the same margin, so the slot beside the
 hub is 27 % smaller than release 2.0's. The pins keep release 2.0's order,
@@ -707,7 +712,7 @@ Hand-off package
 ----------------
 
 ``make handoff`` assembles the chip's delivery from the routed block under
-``build/handoff-3.0``, or under ``build/handoff-2.0``, ``build/handoff-1.3``,
+``build/handoff-3.1``, or under ``build/handoff-2.0``, ``build/handoff-1.3``,
 ``build/handoff-1.2`` or ``build/handoff-1.1`` with ``RELEASE=`` that
 release. None of it is committed. ``MANIFEST.tsv`` lists every file
 with its size, its checksum and the step that made it, under the commit of

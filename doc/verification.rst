@@ -392,23 +392,37 @@ Release 3.1 is verified on a copy with the patches of ``eco/``,
 rev05-src``, under ``build/rev05/src``). Every run and check of revision
 0x04 stays, and ``ID`` is expected as 0x4443_5205 in the bench, the reset
 simulation and the counter simulation. Revision 0x05's bench patch adds
-three runs, and no result of them is recorded yet:
+three checks. The sign-off takes twelve runs at most, so each follows the
+run of the same stimulus or reset, and ``+test=`` also selects it alone:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - check (run)
      - what it checks
-   * - ``read_reset``
-     - ``smp_rst_n`` swept across reads of ``THRESHOLD`` and ``PERIOD``;
-       every access ends with ``pslverr`` or with the value that the
-       register held
-   * - ``avg_validity``
+   * - ``read_reset`` (after ``smp_reset``)
+     - ``smp_rst_n`` asserted from 0.25 to 250.25 ns into reads of
+       ``THRESHOLD`` and ``PERIOD``, in 1 ns steps and five phases of
+       PCLK against SMPCLK; every access met by the reset ends with
+       ``pslverr`` or with the value that the register held, and both
+       outcomes occur
+   * - ``avg_validity`` (after ``offset7990``)
      - the stimulus of offset7990 at ``AVG_LENGTH`` 2 and of ref_lost at
-       ``AVG_LENGTH`` 8; every record marked valid gives the delay
-   * - ``lines_between``
-     - a ``LINES`` write between a reference pass and its measurement pass
-       gives an invalid record, and later records are valid again
+       ``AVG_LENGTH`` 8; record 0 of offset7990 is invalid, a record after
+       an invalid one equals the case's single-refresh record, and every
+       record marked valid lies within 0.05 sample of the true delay
+   * - ``lines_between`` (after ``offset2000``)
+     - ``LINES`` written between a reference pass and its measurement pass,
+       once changing the step alone and once the first line alone; those
+       records are invalid, the next ones valid first refreshes, and every
+       valid record lies within 0.05 sample of the true delay
+
+Each check fails on revision 0x04 and on revision 0x05 with its mend undone
+(``tests/faults/regs_response_reset.patch``, ``seq_average_kept.patch``,
+``seq_lines_unchecked.patch``, planted by ``signoff/dcr_compact.toml``),
+and passes on revision 0x05 (run 23). The true delay of a case is
+retyped in the bench from the case generator, since the case files do not
+hold its fraction of a sample.
 
 Coverage
 --------
@@ -509,7 +523,8 @@ never reaches a register and the comparison is not widened:
      - in every state but ``IDLE``, ``TABLE_WAIT`` and ``HIST_TAKE``
      - both are written only on a register answer in ``IDLE``, a table
        answer in ``TABLE_WAIT`` and a history answer in ``HIST_TAKE``; they
-       hold otherwise
+       hold otherwise (in revision 0x05 in a block of their own without
+       reset, under the same three conditions)
    * - ``dcr_capture`` line 198, both lanes
      - ``state``
      - in ``WAIT`` with ``cfg_enable`` high and neither ``search_restart``

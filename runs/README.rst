@@ -187,6 +187,16 @@ standard-cell area without macros.
      - as runs 14, 15, 18 and 20
      - router 0; KLayout 0
      - 509,824 (``dcr_compact``)
+   * - ``r23_rev05``
+     - revision 0x05 laid out again in release 3.0's outline (release
+       3.1); SIGNOFF PASS at ``dcr_compact`` and ``dcr_compact_half`` in
+       the tree
+     - -0.402 / +0.603 at global route; +0.931 / +1.006 sign-off
+     - 0 / 0
+     - +0.091 sign-off (full, ff)
+     - 62 at global route (limit 150 at this level)
+     - router 0; KLayout 0
+     - 516,694
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
@@ -205,4 +215,7 @@ placement by unit and its global-route overflow, and
 its first trial with the engine bands open.
 ``compact_routed.png``, ``compact_clock.png`` and ``compact_spare.png``
 show run 21's signed-off block: routed, its clock tree, and its spare
+clusters with the register file's registers.
+``release31_routed.png``, ``release31_clock.png`` and ``release31_spare.png``
+show run 23's block of release 3.1: routed, its clock tree, and its spare
 clusters with the register file's registers.
