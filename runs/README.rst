@@ -197,6 +197,15 @@ standard-cell area without macros.
      - 62 at global route (limit 150 at this level)
      - router 0; KLayout 0
      - 516,694
+   * - ``r24_release``
+     - clean-clone ``make signoff`` of release 3.1 (``dcr_compact``,
+       ``dcr_compact_half``), then the hand-off in the same clone
+     - as run 23 (the same DEF)
+     - 0 / 0
+     - +0.091 sign-off (full, ff)
+     - as run 23
+     - router 0; KLayout 0
+     - 516,694
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

@@ -142,8 +142,8 @@ the first draw are those argued in run 7. The survivor of the second,
 ``cfg_line_step == ref_line_step`` stuck at 1, lived because the first
 ``LINES`` write changed the first line and the step together; the check was
 changed so that one write changes the step alone, and the mutant and its
-twin on the first line then fail ``offset2000`` (simulated, not yet in a
-sign-off draw).
+twin on the first line then fail ``offset2000`` in simulation; run 24's sign-off caught 20 of
+20 control mutants.
 
 Own scripts on the level: the IR feed points equal the committed ones,
 spare check and its five planted faults, scan shift through 16 chains,

@@ -51,15 +51,16 @@ pictures `runs/release31_routed.png`, `runs/release31_clock.png`,
 | power, full-rate workload (tt_025C_1v80) | 75.61 mW | 75.47 mW |
 | power, half-rate run | 60.46 mW | 60.42 mW |
 | setup full / half / shift at ss | +0.583 / +0.914 / +14.338 ns | +0.931 / +1.006 / +13.624 ns |
-| hold, worst (full, ff) | +0.062 ns (shift) | +0.091 ns |
+| hold, worst (ff) | +0.062 ns (shift) | +0.091 ns (full and half) |
 | insertion SMPCLK / DSPCLK at ss | 3.158 / 3.320 ns | 3.193 / 3.474 ns |
 | DSPCLK skew / crossing skew at ss | 0.529 / 0.339 ns | 0.474 / 0.242 ns |
 | IR drop, worst rail | 0.143 % | 0.142 % |
 | clock-pin slew at tt | 0.143 ns | 0.140 ns |
 
 The sign-off command gives `SIGNOFF PASS` at `dcr_compact` in the tree (31
-checks: lock, frozen pin order against release 2.0's rebuilt DEF, goals,
-the record, and four planted faults, three of them the mends undone) and at
+checks: lock, frozen pin order against release 2.0's rebuilt DEF, goals
+and four planted faults, three of them the mends undone; the record was
+renewed) and at
 `dcr_compact_half` (30 checks), and `scripts/power_compare.py` shows
 half-rate power 15.05 mW below full rate. Every own script passes on the
 level: scan shift, rate switch, four-state reset, counter simulation, port
@@ -69,8 +70,14 @@ failure against 44 %. `make handoff` builds release 3.1's delivery, whose
 Liberty lies within 0.041 ns of flat timing, and `make handoff-check-faults`
 passes on it (run 23).
 
-Release 3.1 is **not yet signed off**: the clean-clone run of
-`make signoff` that signs a release off has not completed (run 24). Three
+Release 3.1 is **signed off**. A clean clone of commit 8f1db59, with the
+locked specification beside it, ran `make signoff` from an empty build
+folder and `HOME`: `SIGNOFF PASS` at `dcr_compact` (32 checks, the lock and
+the record among them) and `dcr_compact_half` (31 checks), every own
+script, and release 2.0's routed block at its recorded digest, 18 steps
+passed and 0 failed in 123 minutes; the block it built is byte for byte
+the one signed off in the tree. The same clone then ran `make handoff` and
+`make handoff-check-faults` (`runs/r24_release.rst`). Three
 aims of the derivative are missed and stand in `tb/pending`: DSPCLK
 insertion at ss is 3.474 ns against release 3.0's 3.320 ns and the aim of
 3.349 ns (within the specification's 3.5 ns), DSPCLK skew is 0.474 ns
@@ -355,8 +362,9 @@ own script, the floorplan check at the derivative's 60 % and its failure
 against 44 %, the comparison of the five older routed DEFs with their
 digests, the power comparison and its planted reports, and the hand-off
 with its planted-fault check pass. For release 3.1 the whole sign-off of
-`dcr_compact` and `dcr_compact_half` in the tree, with the three new bench
-checks, the four planted faults and every own script, passes (run 23).
+`dcr_compact` and `dcr_compact_half`, in the tree and from a clean clone,
+with the three new bench checks, the four planted faults and every own
+script, passes (runs 23 and 24).
 
 Open:
 
