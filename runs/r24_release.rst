@@ -49,7 +49,7 @@ simulation and its planted faults, clock report, floorplan check at 60 %
 and its failure against 44 %, and the power comparison with its planted
 reports.
 
-Hand-off of release 3.1 in the same clone: ``make handoff`` wrote 450
+Hand-off of release 3.1 in the same clone: ``make handoff`` wrote 447
 files under ``build/handoff-3.1`` with a manifest on commit 8f1db59 and a
 clean tree. The Liberty lies within 0.041 ns of flat timing in every mode
 and corner (worst +0.0401 ns, half mode at ss on ``scan_out[5]``), the
