@@ -105,29 +105,29 @@ $(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256 | build/lp/src/design.json
 	  || { tail -20 $(LP_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(LP_SYNTH_DIR)/synth.log
 
-# SYNTHESIS OF REVISION 0x05
-# The mended RTL of build/rev05/src, laid out as release 3.1. Its digest
-# covers the RTL patches of all four revisions.
-REV05_SYNTH_DIR     := build/rev05/synth
-REV05_SYNTH_NETLIST := $(REV05_SYNTH_DIR)/dcr.v
-REV05_SYNTH_SOURCES := $(addprefix build/rev05/src/,$(RTL_SOURCES))
-REV05_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) \
+# SYNTHESIS OF REVISION 0x06
+# The mended RTL of build/rev06/src, laid out as release 3.2. Its digest
+# covers the RTL patches of every revision.
+REV06_SYNTH_DIR     := build/rev06/synth
+REV06_SYNTH_NETLIST := $(REV06_SYNTH_DIR)/dcr.v
+REV06_SYNTH_SOURCES := $(addprefix build/rev06/src/,$(RTL_SOURCES))
+REV06_SYNTH_DIGEST  := $(shell { $(SYNTH) --version; echo $(SYNTH_INPUTS); cat $(SYNTH_INPUTS) \
   $(sort $(wildcard eco/*_rtl_*.patch)) $(sort $(wildcard eco/meco1/*_rtl_*.patch)) $(sort $(wildcard eco/lp/*_rtl_*.patch)) \
-  $(sort $(wildcard eco/rev05/*_rtl_*.patch)); } 2>&1 | sha256sum | cut -c1-64)
+  $(sort $(wildcard eco/rev05/*_rtl_*.patch)) $(sort $(wildcard eco/rev06/*_rtl_*.patch)); } 2>&1 | sha256sum | cut -c1-64)
 
-.PHONY: rev05-synth
-rev05-synth: $(REV05_SYNTH_NETLIST)
+.PHONY: rev06-synth
+rev06-synth: $(REV06_SYNTH_NETLIST)
 
-$(REV05_SYNTH_DIR)/inputs.sha256: FORCE
+$(REV06_SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@echo $(REV05_SYNTH_DIGEST) | cmp -s - $@ || echo $(REV05_SYNTH_DIGEST) > $@
+	@echo $(REV06_SYNTH_DIGEST) | cmp -s - $@ || echo $(REV06_SYNTH_DIGEST) > $@
 
-$(REV05_SYNTH_NETLIST): $(REV05_SYNTH_DIR)/inputs.sha256 | build/rev05/src/design.json
-	rm -rf $(REV05_SYNTH_DIR)/stages $@
-	SYNTH_OUT=$(REV05_SYNTH_DIR) SYNTH_SOURCES="$(REV05_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
-	  $(SYNTH) --run-record $(REV05_SYNTH_DIR)/run.json tools/synth.tcl > $(REV05_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(REV05_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(REV05_SYNTH_DIR)/synth.log
+$(REV06_SYNTH_NETLIST): $(REV06_SYNTH_DIR)/inputs.sha256 | build/rev06/src/design.json
+	rm -rf $(REV06_SYNTH_DIR)/stages $@
+	SYNTH_OUT=$(REV06_SYNTH_DIR) SYNTH_SOURCES="$(REV06_SYNTH_SOURCES)" SYNTH_SDC=$(SDC_FILE) DCR_MODE=full \
+	  $(SYNTH) --run-record $(REV06_SYNTH_DIR)/run.json tools/synth.tcl > $(REV06_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REV06_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(REV06_SYNTH_DIR)/synth.log
 
 # SRAM VIEWS FOR LAYOUT
 # The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell
