@@ -1,45 +1,48 @@
-# COMPACT DERIVATIVE (RELEASE 3.1)
-# Revision 0x05 in the derivative's outline. The same stages run in
+# COMPACT DERIVATIVE (RELEASE 3.2)
+# Revision 0x06 in the derivative's outline. The same stages run in
 # build/compact with the settings of flow/settings_compact.tcl, which include
 # release 2.0's. Pin order is release 2.0's, the pin positions and the
 # outline are release 3.0's.
 
-# REVISION 0x05
+# REVISION 0x06
 # Revision 0x04 with the response held through an SMPCLK reset and the
-# record's validity taken over its whole average and its reference's lines.
-# Its patches in eco/rev05/ stack on those of 0x02 to 0x04 in a copy under
-# build/rev05/src.
-REV05 := build/rev05
-REV05_SRC := $(REV05)/src
+# record's validity taken over its whole average and its reference's lines
+# (0x05), and with averages and reference results kept to one pairing and
+# one search (0x06). The patches in eco/rev05/ and eco/rev06/ stack on those
+# of 0x02 to 0x04 in a copy under build/rev06/src. Release 3.1, revision
+# 0x05 alone, is built at commit fd6dc3a.
 REV05_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/rev05/*.patch))
-REV05_DESIGN := $(REV05_SRC)/design.json
+REV06 := build/rev06
+REV06_SRC := $(REV06)/src
+REV06_PATCHES := $(REV05_PATCHES) $(sort $(wildcard eco/rev06/*.patch))
+REV06_DESIGN := $(REV06_SRC)/design.json
 
-$(REV05_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(REV05_PATCHES)
+$(REV06_SRC)/inputs.sha: FORCE $(ECO_COPIED) $(REV06_PATCHES)
 	$(inputs_hash)
 
-$(REV05_DESIGN): $(REV05_SRC)/inputs.sha
-	$(call patched_copy,$(REV05_SRC),$(REV05_PATCHES),rev05)
+$(REV06_DESIGN): $(REV06_SRC)/inputs.sha
+	$(call patched_copy,$(REV06_SRC),$(REV06_PATCHES),rev06)
 
-rev05-src: $(REV05_DESIGN)
+rev06-src: $(REV06_DESIGN)
 
-REV05_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REV05_DESIGN)'))['files']))")
+REV06_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REV06_DESIGN)'))['files']))")
 
 # LAYOUT
 COMPACT ?= build/compact
 COMPACT_VARIANT ?= compact
 COMPACT_EXTRA := flow/settings_lp.tcl $(if $(filter-out compact,$(COMPACT_VARIANT)),flow/settings_compact.tcl)
 
-COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV05_SYNTH_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT) \
+COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV06_SYNTH_NETLIST) FLOW_VARIANT=$(COMPACT_VARIANT) \
   FLOW_EXTRA="$(COMPACT_EXTRA)" SPARE_FROM_ODB=$(COMPACT)/eco/dcr.odb SPARE_FROM_DEF=$(COMPACT)/final/dcr.def \
   SPARE_START=eco
 
 
-compact-grt: $(REV05_DESIGN)
-	$(MAKE) --no-print-directory rev05-synth
+compact-grt: $(REV06_DESIGN)
+	$(MAKE) --no-print-directory rev06-synth
 	$(COMPACT_FLOW) grt
 
-compact-layout: $(REV05_DESIGN)
-	$(MAKE) --no-print-directory rev05-synth
+compact-layout: $(REV06_DESIGN)
+	$(MAKE) --no-print-directory rev06-synth
 	$(COMPACT_FLOW) grt
 	$(COMPACT_FLOW) -k route eco spare spare-gds spare-views
 
@@ -52,7 +55,7 @@ compact-units-image:
 
 # OWN SCRIPTS
 # The layout's own checks run on the compact block, and the simulations of
-# the RTL on revision 0x05.
+# the RTL on revision 0x06.
 compact-scan:
 	$(COMPACT_FLOW) spare-scan
 
@@ -78,7 +81,7 @@ compact-check-floorplan:
 compact-check-floorplan-target:
 	@mkdir -p $(COMPACT)/check
 	@log=$(COMPACT)/check/target_44.log; \
-	if $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV05_SYNTH_NETLIST) FLOW_VARIANT=lp \
+	if $(MAKE) --no-print-directory BUILD=$(COMPACT) NETLIST=$(REV06_SYNTH_NETLIST) FLOW_VARIANT=lp \
 	  compact-floorplan-check-lp > $$log 2>&1; then \
 	  echo "FAIL: the floorplan check passed the compact outline against 44 %"; exit 1; \
 	elif grep -q '^FAIL utilization: .*(target 44.0 ' $$log; then \
@@ -105,29 +108,29 @@ compact-sources:
 	@cmp $(COMPACT)/sources/dcr.sources.toml $(COMPACT_SOURCES_TOML) \
 	  || { echo "$(COMPACT_SOURCES_TOML) differs from the straps of the compact block: run make compact-power-sources"; exit 1; }
 
-compact-rate-switch: $(REV05_DESIGN)
-	$(MAKE) --no-print-directory rate-switch RTL_LIST="$(REV05_RTL)" OWN_DIR=$(COMPACT)/own \
-	  RATE_SWITCH_TB=$(REV05_SRC)/tests/rate_switch/rate_switch_tb.sv
+compact-rate-switch: $(REV06_DESIGN)
+	$(MAKE) --no-print-directory rate-switch RTL_LIST="$(REV06_RTL)" OWN_DIR=$(COMPACT)/own \
+	  RATE_SWITCH_TB=$(REV06_SRC)/tests/rate_switch/rate_switch_tb.sv
 
-compact-reset-x: $(REV05_DESIGN)
-	$(MAKE) --no-print-directory reset-x RTL_LIST="$(REV05_RTL)" OWN_DIR=$(COMPACT)/own \
-	  RESET_X_TB=$(REV05_SRC)/tests/reset_x/reset_x_tb.sv
+compact-reset-x: $(REV06_DESIGN)
+	$(MAKE) --no-print-directory reset-x RTL_LIST="$(REV06_RTL)" OWN_DIR=$(COMPACT)/own \
+	  RESET_X_TB=$(REV06_SRC)/tests/reset_x/reset_x_tb.sv
 
-compact-counters: $(REV05_DESIGN)
+compact-counters: $(REV06_DESIGN)
 	@mkdir -p $(COMPACT)/own
-	$(call counters_sim,$(REV05_SRC)/rtl/dcr_regs.v $(REV05_SRC)/rtl/dcr_sync2.v,$(REV05_SRC)/tests/counters/counters_tb.sv,$(COMPACT)/own)
+	$(call counters_sim,$(REV06_SRC)/rtl/dcr_regs.v $(REV06_SRC)/rtl/dcr_sync2.v,$(REV06_SRC)/tests/counters/counters_tb.sv,$(COMPACT)/own)
 
-compact-port-clocks: $(REV05_DESIGN)
-	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,workload,$(COMPACT)/own)
-	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,half,$(COMPACT)/own)
-	$(call port_clocks_sim,$(REV05_RTL),$(REV05_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/own)
+compact-port-clocks: $(REV06_DESIGN)
+	$(call port_clocks_sim,$(REV06_RTL),$(REV06_SRC)/tb/dcr_tb.sv,workload,$(COMPACT)/own)
+	$(call port_clocks_sim,$(REV06_RTL),$(REV06_SRC)/tb/dcr_tb.sv,half,$(COMPACT)/own)
+	$(call port_clocks_sim,$(REV06_RTL),$(REV06_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/own)
 
 # The monitor must fail on the faults of release 2.0's check, planted in
-# revision 0x05's wrappers.
-compact-port-clocks-faults: $(REV05_DESIGN)
+# revision 0x06's wrappers.
+compact-port-clocks-faults: $(REV06_DESIGN)
 	@for fault in $(PORT_CLOCK_FAULTS); do \
 	  rm -rf $(COMPACT)/fault && mkdir -p $(COMPACT)/fault; \
-	  tar -cf - -C $(REV05_SRC) rtl | tar -xf - -C $(COMPACT)/fault; \
+	  tar -cf - -C $(REV06_SRC) rtl | tar -xf - -C $(COMPACT)/fault; \
 	  patch -p1 -s -d $(COMPACT)/fault < tests/faults/$$fault.patch || exit 1; \
 	  if $(MAKE) --no-print-directory compact-port-clocks-fault > /dev/null 2>&1; then \
 	    echo "compact: the port clock monitor passes $$fault"; exit 1; \
@@ -137,7 +140,7 @@ compact-port-clocks-faults: $(REV05_DESIGN)
 	done
 
 compact-port-clocks-fault:
-	$(call port_clocks_sim,$(subst $(REV05_SRC)/rtl/,$(COMPACT)/fault/rtl/,$(REV05_RTL)),$(REV05_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/fault)
+	$(call port_clocks_sim,$(subst $(REV06_SRC)/rtl/,$(COMPACT)/fault/rtl/,$(REV06_RTL)),$(REV06_SRC)/tb/dcr_tb.sv,regs,$(COMPACT)/fault)
 
 # RELEASE 2.0'S PINS
 # The compact levels keep release 2.0's pin order, which their sign-off reads
@@ -174,10 +177,10 @@ compact-power-compare-faults:
 	  --half $(COMPACT_HALF_SIGNOFF_DIR)/report.json --out $(COMPACT)/power_faults --check "$(POWER_COMPARE)"
 
 # TRIAL
-# The half-mode aim on the compact block: release 3.1's settings with the
+# The half-mode aim on the compact block: release 3.2's settings with the
 # ECO stage's sizing of the worst SMPCLK path (flow/settings_compact_sizing.tcl),
 # built into its own folder and timed by the sign-off's slack, electrical and
-# power checks on that folder's final block. Release 3.1 does not use it.
+# power checks on that folder's final block. Release 3.2 does not use it.
 COMPACT_SIZING := $(BUILD)/compact_sizing
 
 compact-sizing-trial:
@@ -187,9 +190,9 @@ compact-sizing-trial:
 .PHONY: compact-sizing-trial
 
 # SIGN-OFF LEVELS
-# make signoff builds and signs off release 3.1 alone. Releases 1.1 to 3.0
-# keep their frozen layouts, whose levels make signoff builds and signs off
-# at commit 547d20b (README).
+# make signoff builds and signs off release 3.2 alone. Release 3.1 is built
+# and signed off at commit fd6dc3a, and releases 1.1 to 3.0, with their
+# frozen layouts, at commit 547d20b (README).
 SIGNOFF_LEVELS := compact compact_half
 
 SIGNOFF_STEPS_compact := compact-build compact-signoff-run compact-sources compact-spare-check compact-spare-check-faults \
@@ -200,38 +203,38 @@ SIGNOFF_STEPS_compact_half := compact-image compact-half-signoff-run compact-pow
 SIGNOFF_AFTER_compact_half := compact
 SIGNOFF_AFTER_RUN_compact_half := compact-power-compare compact-power-compare-faults
 
-.PHONY: rev05-src compact-grt compact-layout compact-image compact-units-image compact-scan compact-spare-check \
+.PHONY: rev06-src compact-grt compact-layout compact-image compact-units-image compact-scan compact-spare-check \
   compact-spare-check-faults compact-clock-report compact-clock-breakdown compact-check-floorplan \
   compact-check-floorplan-target compact-floorplan-check-lp compact-power-sources compact-sources compact-rate-switch \
   compact-reset-x compact-counters compact-port-clocks compact-port-clocks-faults compact-port-clocks-fault \
   lp-reference compact-build compact-signoff-run compact-half-signoff-run compact-power-compare compact-power-compare-faults
 
 # CONTINUOUS INTEGRATION
-# Revision 0x05's function and own simulations, the derivative's flow to
+# Revision 0x06's function and own simulations, the derivative's flow to
 # global placement with the floorplan check at its own target and against
 # 44 %, the equivalence of its placed netlist and its early sign-off.
-ci-rev05:
+ci-rev06:
 	@status=0; \
-	$(MAKE) --no-print-directory rev05-src || exit 1; \
+	$(MAKE) --no-print-directory rev06-src || exit 1; \
 	signoff run signoff/dcr_compact.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
-	  --out $(CI_DIR)/rev05 || status=1; \
+	  --out $(CI_DIR)/rev06 || status=1; \
 	$(MAKE) --no-print-directory compact-counters || status=1; \
 	exit $$status
 
-ci-compact-flow: $(REV05_DESIGN)
+ci-compact-flow: $(REV06_DESIGN)
 	@status=0; \
-	$(MAKE) --no-print-directory rev05-synth || exit 1; \
+	$(MAKE) --no-print-directory rev06-synth || exit 1; \
 	$(COMPACT_FLOW) ci-flow || status=1; \
 	$(MAKE) --no-print-directory compact-check-floorplan-target || status=1; \
 	exit $$status
 
-ci-compact-equiv: $(REV05_DESIGN)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT)/place/dcr.v EQUIV_RTL="$(REV05_RTL)" EQUIV_SYNTH=$(REV05_SYNTH_DIR) \
+ci-compact-equiv: $(REV06_DESIGN)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT)/place/dcr.v EQUIV_RTL="$(REV06_RTL)" EQUIV_SYNTH=$(REV06_SYNTH_DIR) \
 	  EQUIV_GOLDEN_X=dont_care EQUIV_DIR=$(CI_DIR)/compact_equiv
 
 ci-compact-early:
 	signoff run signoff/dcr_compact.toml --early $(COMPACT)/place/dcr.def --out $(CI_DIR)/compact_early
 
-CI_STEPS += ci-rev05 compact-rate-switch compact-reset-x compact-port-clocks compact-port-clocks-faults \
+CI_STEPS += ci-rev06 compact-rate-switch compact-reset-x compact-port-clocks compact-port-clocks-faults \
   ci-compact-flow ci-compact-equiv ci-compact-early
-.PHONY: ci-rev05 ci-compact-flow ci-compact-equiv ci-compact-early
+.PHONY: ci-rev06 ci-compact-flow ci-compact-equiv ci-compact-early

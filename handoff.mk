@@ -4,12 +4,12 @@
 # first.
 
 # RELEASE
-# The package is release 3.1's, the compact derivative with its spare cells,
+# The package is release 3.2's, the compact derivative with its spare cells,
 # unless RELEASE=2.0, 1.3, 1.2 or 1.1 asks for an earlier one. Release 3.0's
-# is built at commit 547d20b.
-RELEASE ?= 3.1
+# is built at commit 547d20b and release 3.1's at commit fd6dc3a.
+RELEASE ?= 3.2
 HANDOFF_CHAINS := $(BUILD)/place/scan_chains.txt
-ifeq ($(RELEASE),3.1)
+ifeq ($(RELEASE),3.2)
 HANDOFF_LEVEL := dcr_compact
 HANDOFF_FINAL := $(COMPACT)/spare/final
 HANDOFF_DB := $(COMPACT)/spare/dcr.odb
@@ -52,7 +52,7 @@ HANDOFF_GDS := $(GDS)
 HANDOFF_GDS_STEP := make gds
 HANDOFF_VIEWS_STEP := make views
 else
-$(error RELEASE is 3.1, 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 3.2, 2.0, 1.3, 1.2 or 1.1, not $(RELEASE))
 endif
 HANDOFF := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_MODES := full half shift

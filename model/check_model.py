@@ -192,6 +192,26 @@ def check_case(checks, name, case, folder):
         checks.expect(coherent, f"{label} coherent averages keep their magnitude")
 
 
+# A stimulus-only case has no model records to compare, so only its files
+# are checked against the generator's figures.
+def check_stimulus_case(checks, name, case, folder):
+    label = f"{name}:"
+    try:
+        records = read_records(folder / "records.hex")
+        parameters = read_hex(folder / "params.hex")
+        placed = read_hex(folder / "bursts.hex")
+    except (OSError, ValueError) as error:
+        checks.expect(False, f"{label} files readable ({error})")
+        return
+    checks.expect(not records, f"{label} records.hex lists no record, {len(records)} found")
+    checks.expect(parameters == make_cases.params(case, 0), f"{label} params.hex equals the figures")
+    expected = [(channel << 32) | time for channel, time in make_cases.bursts(case)]
+    checks.expect(placed == expected + [model.ALL_ONES_36], f"{label} bursts.hex equals the figures")
+    checks.expect(not (folder / "history.hex").exists(), f"{label} no history.hex")
+    print(f"NOTE {label} stimulus only, no records checked: the model cannot tell "
+          f"which windows of this case are skipped")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", type=Path, default=make_cases.CASES_DIR,
@@ -203,7 +223,10 @@ def main():
     check_cordic(checks)
     for name, case in make_cases.CASES.items():
         check_case(checks, name, case, arguments.cases / name)
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    for name, case in make_cases.STIMULUS_CASES.items():
+        check_stimulus_case(checks, name, case, arguments.cases / name)
+    print(f"{checks.passed} passed, {checks.failed} failed; no records checked in the stimulus-only "
+          f"cases {', '.join(make_cases.STIMULUS_CASES)}")
     return 1 if checks.failed else 0
 
 

@@ -261,7 +261,11 @@ class Average:
         self.sum_imag = np.zeros(LINE_COUNT, dtype=np.int64)
 
     def next_refresh(self, offset, restart=False):
-        if restart or self.count == 0 or self.count >= self.length:
+        # An offset beyond the reach of the 10-bit delta means another
+        # reference pairing, so the refresh starts a new average.
+        drift = wrap(offset - self.d0, 32)
+        moved = not -512 <= drift <= 511
+        if restart or moved or self.count == 0 or self.count >= self.length:
             self.count = 1
             self.d0 = offset
             return True

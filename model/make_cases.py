@@ -1,3 +1,4 @@
+import math
 import sys
 from pathlib import Path
 
@@ -19,7 +20,8 @@ SPUR_LEVEL = 8000                          # clipped tone of the overload cases
 
 
 def periodic(first, count, period, jitter=None, missing=(), moves=None):
-    """Burst word times: one a period, with optional jitter, gaps and moves."""
+    """Burst word times: one a period, with optional jitter, gaps and moves.
+    A fractional period gives times rounded to the nearest word."""
     times = []
     for slot in range(count):
         if slot in missing:
@@ -29,7 +31,7 @@ def periodic(first, count, period, jitter=None, missing=(), moves=None):
             time += jitter[slot % len(jitter)]
         if moves:
             time += sum(shift for after, shift in moves if slot >= after)
-        times.append(time)
+        times.append(math.floor(time + 0.5))
     return times
 
 
@@ -150,6 +152,26 @@ OVERLOAD_CASES = {
         "reference": periodic(20, 7, 8000),
         "measurement": periodic(1020, 7, 8000, jitter=(0, 0, 1, 1)),
         "words": 57500, "min_records": 6,
+    },
+}
+
+
+# STIMULUS-ONLY CASES
+# Their windows fall due inside the range in which the model takes the banks
+# as busy, so the model cannot tell which windows are skipped and these cases
+# list no records. records.hex holds the end line alone and there is no
+# history.hex. The testbench judges their records against the true delay.
+# In skip_pairing a window falls due 5,906 words after its channel's close,
+# the bursts come every 6,930.3 words and the measurement burst comes 18 words
+# and 0.222 sample ahead of the reference burst (a true delay of -36.222
+# samples plus the periods between the paired bursts).
+STIMULUS_CASES = {
+    "skip_pairing": {
+        "period": 6930, "first": 256, "step": 0, "avg_length": 4, "half_rate": 0,
+        "band": (232, 535), "delay": -0.222, "seed": 0x71374491, "noise_shift": 1,
+        "reference": periodic(200, 15, 6930.3),
+        "measurement": periodic(182, 15, 6930.3),
+        "words": 99000,
     },
 }
 
@@ -343,22 +365,36 @@ def params(case, record_count):
     return words + [0] * (16 - len(words))
 
 
-def write_case(name, case, result):
+def write_stimulus(name, case, records):
     folder = CASES_DIR / name
     folder.mkdir(parents=True, exist_ok=True)
     shapes = templates(case)
     placed = bursts(case)
     if len(placed) > 63:
         raise ValueError(f"{name}: {len(placed)} bursts do not fit bursts.hex")
-    write_hex(folder / "params.hex", params(case, len(result["records"])), 8)
+    write_hex(folder / "params.hex", params(case, len(records)), 8)
     write_hex(folder / "template_m.hex", template_words(shapes[0]), 7)
     write_hex(folder / "template_r.hex", template_words(shapes[1]), 7)
     write_hex(folder / "bursts.hex",
               [(channel << 32) | time for channel, time in placed] + [model.ALL_ONES_36], 9)
     write_hex(folder / "twiddle.hex", model.table_words(model.twiddle_table()), 8)
-    beats = [beat for record in result["records"] for beat in record]
+    beats = [beat for record in records for beat in record]
     write_hex(folder / "records.hex", beats + [model.ALL_ONES_64], 16)
+    return folder
+
+
+def write_case(name, case, result):
+    folder = write_stimulus(name, case, result["records"])
     write_hex(folder / "history.hex", history_words(result), 8)
+
+
+def check_stimulus_intent(name, case):
+    due = case["period"] - model.WINDOW_WORDS
+    if not model.BUSY_RANGE[0] <= due < model.BUSY_RANGE[1]:
+        raise ValueError(f"{name}: windows fall due {due} words after a close, outside the busy range")
+    for time_m, time_r in zip(case["measurement"], case["reference"]):
+        if abs(time_m - time_r) >= model.WINDOW_WORDS:
+            raise ValueError(f"{name}: bursts at {time_m} and {time_r} do not overlap")
 
 
 def history_words(result):
@@ -382,6 +418,10 @@ def main():
         skipped = [len(result["captures"][channel].skipped) for channel in (0, 1)]
         print(f"{name:11s} {case['words']:6d} words  {len(result['records'])} records "
               f"({valid} valid)  skipped {skipped[0]} measurement, {skipped[1]} reference")
+    for name, case in STIMULUS_CASES.items():
+        check_stimulus_intent(name, case)
+        write_stimulus(name, case, [])
+        print(f"{name:11s} {case['words']:6d} words  stimulus only, no records")
 
 
 if __name__ == "__main__":

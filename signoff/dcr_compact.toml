@@ -1,5 +1,5 @@
 include = ["signoff/dcr_compact.limits.toml", "signoff/dcr_compact.sources.toml"]
-design = "build/rev05/src/design.json"
+design = "build/rev06/src/design.json"
 patience = 3
 
 [vars]
@@ -7,7 +7,7 @@ final = "build/compact/spare/final"
 base = "build/compact/final"
 
 [files]
-synth = "build/rev05/synth/dcr.v"
+synth = "build/rev06/synth/dcr.v"
 def = "$final/dcr.def"
 gds = "$final/dcr.gds"
 
@@ -34,7 +34,7 @@ name = "shift"
 sdc = ["constraints/dcr_shift.sdc"]
 
 # FROZEN BASE
-# Revision 0x05 in the derivative's outline, with release 3.0's pins and
+# Revision 0x06 in the derivative's outline, with release 3.0's pins and
 # outline and release 2.0's pin order.
 [frozen]
 start = "build/lp/spare/final/dcr.def"
@@ -46,27 +46,46 @@ keep = ["pin_order"]
 [[fault]]
 name = "sram_port_gate_late"
 patch = "tests/faults/sram_port_gate_late.patch"
-build = "make rev05-src"
+build = "make rev06-src"
 fails = "bench"
 
-# Each mend of revision 0x05 undone alone. The bench's runs read_reset,
-# avg_validity and lines_between must fail on them.
+# Each mend of revisions 0x05 and 0x06 undone alone. The bench's checks
+# read_reset, invalid_ends_average, lines_between, skip_pairing,
+# restart_pairing and drop_in_pass must fail on them.
 [[fault]]
 name = "regs_response_reset"
 patch = "tests/faults/regs_response_reset.patch"
-build = "make rev05-src"
+build = "make rev06-src"
 fails = "bench"
 
 [[fault]]
 name = "seq_average_kept"
 patch = "tests/faults/seq_average_kept.patch"
-build = "make rev05-src"
+build = "make rev06-src"
 fails = "bench"
 
 [[fault]]
 name = "seq_lines_unchecked"
 patch = "tests/faults/seq_lines_unchecked.patch"
-build = "make rev05-src"
+build = "make rev06-src"
+fails = "bench"
+
+[[fault]]
+name = "seq_pairing_kept"
+patch = "tests/faults/seq_pairing_kept.patch"
+build = "make rev06-src"
+fails = "bench"
+
+[[fault]]
+name = "seq_restart_ignored"
+patch = "tests/faults/seq_restart_ignored.patch"
+build = "make rev06-src"
+fails = "bench"
+
+[[fault]]
+name = "seq_reference_dropped_in_pass"
+patch = "tests/faults/seq_reference_dropped_in_pass.patch"
+build = "make rev06-src"
 fails = "bench"
 
 [[inserted]]

@@ -1,5 +1,5 @@
 include = ["signoff/dcr_compact_half.limits.toml", "signoff/dcr_compact.sources.toml"]
-design = "build/rev05/src/design.json"
+design = "build/rev06/src/design.json"
 patience = 3
 
 [vars]
@@ -7,7 +7,7 @@ final = "build/compact/spare/final"
 base = "build/compact/final"
 
 [files]
-synth = "build/rev05/synth/dcr.v"
+synth = "build/rev06/synth/dcr.v"
 def = "$final/dcr.def"
 gds = "$final/dcr.gds"
 
