@@ -46,7 +46,20 @@ if {[info exists eco_scan_input_hold]} {
 # found up to a quarter more slew than the flow's on the scan-enable tree,
 # which the functional modes otherwise hold constant, and on the longest
 # wires from port gates to their macros.
+# The net of a port gate can also hold antenna diodes, which are no clock
+# pins and must not be buffered or timed as one.
+proc port_gate_macro_pins {gate} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+    if {[string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set clock_pin_buffers {}
+set buffered_pins {}
 if {[info exists eco_clock_pin_slew]} {
   lassign $eco_clock_pin_slew clock_slew_limit clock_slew_cell
   set_mode full
@@ -54,10 +67,11 @@ if {[info exists eco_clock_pin_slew]} {
     if {![string match $port_gate_pattern [get_full_name $gate]]} {
       continue
     }
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+    foreach pin [port_gate_macro_pins $gate] {
       set slew [get_property $pin slew_max]
       if {$slew > $clock_slew_limit} {
         lappend clock_pin_buffers [list $pin $slew]
+        lappend buffered_pins [get_full_name $pin]
       }
     }
   }
@@ -69,11 +83,13 @@ set design_repair [info exists eco_design_slew_margin]
 # The port gates sit on different levels of the tree, and a gate that moved
 # up onto its leaf buffer's input puts its macro pin ahead of every
 # register. Where the variant asks for it, each SRAM clock pin more than the
-# given window ahead of the median DSPCLK sink gets one small clock buffer
-# in front of its gate.
+# given window ahead of the median DSPCLK sink gets small clock buffers in
+# front of its gate, one for each step of its lead beyond the window, at
+# least one. A pin that gets a slew buffer above is later by that buffer
+# and is left alone.
 set port_delays {}
 if {[info exists eco_early_port_clocks]} {
-  lassign $eco_early_port_clocks port_delay_window port_delay_cell
+  lassign $eco_early_port_clocks port_delay_window port_delay_cell port_delay_step
   set_mode full
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks DSPCLK] -edge_triggered -clock_pins] {
@@ -88,7 +104,10 @@ if {[info exists eco_early_port_clocks]} {
     if {![string match $port_gate_pattern [get_full_name $gate]]} {
       continue
     }
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+    foreach pin [port_gate_macro_pins $gate] {
+      if {[get_full_name $pin] in $buffered_pins} {
+        continue
+      }
       set arrival [lindex [dict get [rise_arrivals full_slow $pin] DSPCLK] 1]
       if {$median - $arrival > $port_delay_window} {
         lappend port_delays [list $gate $pin $arrival]
@@ -134,15 +153,18 @@ foreach entry $clock_pin_buffers {
 }
 foreach entry $port_delays {
   lassign $entry gate pin arrival
+  set count [expr {max(1, int(ceil(($median - $arrival - $port_delay_window) / $port_delay_step)))}]
   set inst [[ord::get_db_block] findInst [get_full_name $gate]]
   set box [$inst getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   $inst setDoNotTouch 0
-  set cell [insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins [get_full_name $gate]/CLK] \
-    -location $location -buffer_name port_clock_delay -net_name port_clock_delay]
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins [get_full_name $gate]/CLK] \
+      -location $location -buffer_name port_clock_delay -net_name port_clock_delay]
+    set_dont_touch $cell
+  }
   $inst setDoNotTouch 1
-  set_dont_touch $cell
-  puts [format "eco: %s at %.3f ns, %s before its gate" [get_full_name $pin] $arrival $port_delay_cell]
+  puts [format "eco: %s at %.3f ns, %d %s before its gate" [get_full_name $pin] $arrival $count $port_delay_cell]
 }
 if {$design_repair} {
   foreach mode {full half} {

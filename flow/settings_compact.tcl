@@ -21,6 +21,14 @@ set variant_settings(floorplan) {
   band_blockages 1
 }
 
+# REGISTER FILE
+# Release 2.0's register file band is 400 um tall. Here it would stand 12 %
+# full while the rest of the west band packs capture, the reference engine
+# and the sequencer, whose routes then overflowed beside the digitizer pins
+# and under the band. At the placement density of 0.50 the two units need
+# about 100 um of the band, and 150 um leaves room for repair buffers.
+set regs_region_height 150.0           ;# um, centred on the median of the pins
+
 # PLACEMENT
 # With the bands closed, all logic lies in the west band and the strip west
 # of the average banks. The correction region reaches 80 um into the west
@@ -32,15 +40,20 @@ set variant_settings(place) {
 }
 
 # ROUTING
-# At this density global routing leaves about a hundred gcell edges one or
-# two tracks over the adjusted capacity, each with raw tracks free. The
-# placement trial routed such a layout with no violation, so the targets
-# allow it.
-set variant_settings(grt) {overflow_limit 150}
+# At this density global routing leaves one to two hundred gcell edges one
+# to four tracks over the adjusted capacity, each with raw tracks free, in
+# the fit's and the correction unit's datapaths and by the average banks'
+# pins. The placement trial routed about a hundred such edges with no
+# violation, and release 3.2 about 160 after the tree's repair, so the
+# targets allow 250.
+# The ECO stage puts one small buffer in front of an early SRAM port gate
+# for each 0.15 ns of the pin's lead beyond the window. In release 3.2 a
+# first buffer gave 0.08 ns and each further one in a chain 0.16 to 0.21 ns.
+set variant_settings(grt) {overflow_limit 250}
 set variant_settings(route) {
-  route_overflow_limit 150
+  route_overflow_limit 250
   eco_scan_input_hold {0.25 sky130_fd_sc_hd__dlygate4sd2_1}
   eco_clock_pin_slew {0.55 sky130_fd_sc_hd__clkbuf_16}
-  eco_early_port_clocks {0.30 sky130_fd_sc_hd__clkbuf_1}
+  eco_early_port_clocks {0.30 sky130_fd_sc_hd__clkbuf_1 0.15}
   eco_design_slew_margin 30
 }

@@ -110,6 +110,29 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $spare_dir/drc.rpt -verbose 1
 
+# OPENROAD ANTENNA CHECK
+# The spares' routes can push a start net past a ratio that the router's own
+# check passes. As in the route stage, such a pin gets diodes beside it and
+# the nets are routed again, with the spares held where they are.
+for {set round 1} {1} {incr round} {
+  set failing [openroad_antenna_pins $spare_dir]
+  puts "spare: OpenROAD's antenna check fails [llength $failing] pins after [expr {$round - 1}] rounds of diodes"
+  if {![llength $failing] || $round > $openroad_rounds} {
+    break
+  }
+  puts "spare: [add_antenna_diodes $failing spare$round] diodes added"
+  foreach spare $spare_cells {
+    [lindex $spare 0] setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach spare $spare_cells {
+    [lindex $spare 0] setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $spare_dir/drc.rpt -verbose 1
+}
+
 # START CELLS BACK
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
