@@ -646,8 +646,8 @@ followed the rules.
        the PCLK side has seen the reset. Revision 0x04 does the same.
      - minor
      - None in the RTL, since the mend was limited to the three faults.
-       The integration notes ask for ``smp_rst_n`` low for at least two
-       PCLK and four SMPCLK periods, and list the case.
+       The interface gives a least ``smp_rst_n`` pulse of two PCLK and
+       four SMPCLK periods, and the integration notes list the case.
      - not covered by a test; the reviewer's sweep, with no failure at
        40 ns
    * - (Found while the documents were corrected.) After ``CTRL.enable`` is
@@ -656,7 +656,56 @@ followed the rules.
        the reference result from before the restart, and its record can be
        marked valid. Every revision does this.
      - serious
-     - None in the RTL, since the mend was limited to the three faults.
-       The integration notes tell software to discard the first record
-       after a restart and the rest of its average.
-     - not covered by a test; read from the RTL, not simulated
+     - Mended in revision 0x06 (below). The integration notes give the
+       workaround for releases 1.1 to 3.1.
+     - the bench's ``restart_pairing`` check
+
+Review of revision 0x06
+-----------------------
+
+Revision 0x06 (release 3.2) keeps every refresh of an average to one
+reference pairing and pairs a measurement window only with a reference
+window that opened between the same two restarts. A reviewer with no part in
+the change read the patch, the plan's and the interface's changes and the
+sequencer, capture and register file of both revisions. It ran the bench's
+twelve runs and its own variants of the bench with periodic bursts, with
+restarts written at chosen times: in the same cycle as a window's opening,
+inside a reference window, right after a measurement pass started, twice in
+quick succession, and with ``CTRL.enable`` cleared and set inside a window.
+It did not run half-rate versions, the skipped-window case, two restarts
+inside one window, or the reference model. Two faults of the first draft of
+the change gave records marked valid with a wrong delay, and both were
+mended before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Two restarts right after a measurement pass started dropped the
+       reference result while the pass ran. The fit then took the
+       measurement's own peak for the reference's, and the record was
+       marked valid with ``T_env`` 0 and ``T`` 4,096 samples off.
+     - serious
+     - The result is dropped only while no measurement pass runs or
+       starts.
+     - the bench's ``drop_in_pass`` check, which fails with the mend
+       undone (``seq_reference_dropped_in_pass``)
+   * - A restart whose ``avg_restart`` met the start of a measurement pass
+       let the next refresh, from after the restart, join that pass's
+       average, since the restart count steps one SMPCLK cycle later. The
+       record was marked valid and 25 to 183 samples off.
+     - serious
+     - A pass that starts with ``avg_restart`` ends its average.
+     - not covered by a test; the reviewer's case at the failing write
+       time, which the mend passes
+   * - The interface stated the rule for a new average twice, in two
+       forms, and gave the drift range loosely.
+     - minor
+     - The rule stands once, under *Results*, with the range as "outside
+       -512 to 511 words".
+     - reading
+

@@ -1,14 +1,16 @@
 Wincanton-DCR integration notes
 ===============================
 
-The block is one flat hard macro, ``dcr``, of 2,219.50 by 2,662.88 um in
-sky130 (sky130_fd_sc_hd cells and eight SRAM macros). It is placed with its
-west edge against the acquisition hub, which drives the digitizer port, the
-APB port and both functional clocks, and takes the results. The sign-off
-passes on the block, and the clock report finds its SMPCLK and DSPCLK trees
-within the 3.5 ns insertion limit at every corner, with 3.314 ns on SMPCLK and
-3.349 ns on DSPCLK at the slow corner. No item stays open. These notes give
-what the chip must provide and what it can expect at the block's edge.
+The block is one flat hard macro, ``dcr``, in sky130 (sky130_fd_sc_hd cells
+and eight SRAM macros). It is placed with its west edge against the
+acquisition hub, which drives the digitizer port, the APB port and both
+functional clocks, and takes the results. The delivered release, 3.2, is
+1,892.90 by 2,268.48 um, and its clock report finds the SMPCLK and DSPCLK
+trees within the 3.5 ns insertion limit, with 3.285 ns on SMPCLK and
+3.422 ns on DSPCLK at the slow corner (run 25). These notes give what the
+chip must provide and what it can expect at the block's edge. The faults
+and estimates that stay open are listed under *Known limitations and
+estimates*.
 
 Six releases of the block exist. Release 1.1 (commit b2b13c6) carries
 revision 0x01 of the register file. Release 1.2 carries revision 0x02, in
@@ -39,11 +41,14 @@ and pins* below). Release 3.1 carries revision 0x05, which mends three
 functional faults of revisions 0x01 to 0x04 (*Known limitations and
 estimates* below). It is laid out again from synthesis in release 3.0's
 outline (level ``dcr_compact``, and ``dcr_compact_half`` for half-rate
-power), with release 3.0's pins and pin positions. The layouts of releases
-1.1 to 3.0 are frozen and keep those faults. ``make handoff`` delivers
-release 3.1, and ``make handoff RELEASE=2.0``, ``RELEASE=1.3``,
-``RELEASE=1.2`` or ``RELEASE=1.1`` an earlier one. Release 3.0's delivery
-is built at commit 547d20b.
+power), with release 3.0's pins and pin positions. Release 3.2 carries
+revision 0x06, which mends two more functional faults of revisions 0x01 to
+0x05, and is laid out again from synthesis at the same two levels, in the
+same outline and with the same pins. The layouts of releases 1.1 to 3.1 are
+frozen and keep their faults. ``make handoff`` delivers release 3.2, and
+``make handoff RELEASE=2.0``, ``RELEASE=1.3``, ``RELEASE=1.2`` or
+``RELEASE=1.1`` an earlier one. Release 3.0's delivery is built at commit
+547d20b and release 3.1's at commit fd6dc3a.
 
 Release 1.0 (run 09) missed that limit at the slow corner.
 ``runs/r10_clock_insertion.rst`` records how it was met. Placement now holds
@@ -180,10 +185,12 @@ Release 3.0 (level ``dcr_compact`` at commit 547d20b) is release 2.0's
 netlist in a smaller outline, signed off in the tree
 (``runs/r21_compact.rst``) and from a clean clone
 (``runs/r22_release.rst``). Release 3.1 is revision 0x05 laid out again
-in the same outline (``runs/r23_rev05.rst``). Its clock insertion at the
-slow corner is 3.193 ns on SMPCLK and 3.474 ns on DSPCLK, and it draws
-75.47 mW on the full-rate workload; its port timing is given by its own
-Liberty views, which ``make handoff`` builds under ``build/handoff-3.1``.
+in the same outline (``runs/r23_rev05.rst``), and release 3.2 is revision
+0x06 laid out in it once more (``runs/r25_rev06.rst``). Release 3.2's clock
+insertion at the slow corner is 3.285 ns on SMPCLK and 3.422 ns on
+DSPCLK, and it draws 76.00 mW on the full-rate workload. Its port timing
+is given by its own Liberty views, which ``make handoff`` builds under
+``build/handoff-3.2``.
 The die is
 1,892.90 x 2,268.48 um with the origin at the south-west corner, and its
 core 1,872.66 x 2,246.72 um inside the same margin, so the slot beside the
@@ -192,8 +199,8 @@ layers and sizes on the shortened west and south edges, so the chip's
 wiring to the hub must be redrawn. West pins are about 10.77 um apart and
 south pins about 8.68 um apart. The positions below are pin centres measured
 with ``scripts/pin_table.py`` on the compact floorplan's DEF, which the
-later stages keep. Release 3.1 keeps the same outline, pins and pin
-positions.
+later stages keep. Releases 3.1 and 3.2 keep the same outline, pins and
+pin positions.
 
 West edge, x = 0, from north to south:
 
@@ -473,7 +480,8 @@ Resets
 ------
 
 ``smp_rst_n`` resets the SMPCLK and DSPCLK logic, the configuration registers
-with it. ``presetn`` resets the APB side alone. Each is asserted
+with it, and must stay low for the time that *Wincanton-DCR interface*,
+section *Ports*, gives. ``presetn`` resets the APB side alone. Each is asserted
 asynchronously and released through a two-flop synchronizer, so its clock
 must run for the release to take effect. The two releases may come in either
 order.
@@ -491,7 +499,8 @@ At power-up:
 3. Release both.
 4. Read ``ID`` until it returns the revision's value (0x4443_5201 for
    release 1.1, 0x4443_5202 for release 1.2, 0x4443_5203 for release 1.3,
-   0x4443_5204 for releases 2.0 and 3.0, 0x4443_5205 for release 3.1)
+   0x4443_5204 for releases 2.0 and 3.0, 0x4443_5205 for release 3.1,
+   0x4443_5206 for release 3.2)
    without ``pslverr``. Until the
    DSPCLK reset has been released every access ends at once with ``pslverr``
    and changes nothing.
@@ -513,7 +522,8 @@ A reset of one domain alone:
        low throughout. The history and the twiddle table keep their contents
      - an access in progress ends with ``pslverr``, or with ``pslverr`` low
        if the SMPCLK side answered it before the reset. A read then returns
-       the value that the register held at that answer (release 3.1, see
+       the value that the register held at that answer (releases 3.1 and
+       3.2, see
        *Known limitations and estimates* for earlier releases)
      - ends at once with ``pslverr`` until the DSPCLK reset is released, and
        completes normally after that, when the configuration must be written
@@ -523,7 +533,8 @@ A reset of one domain alone:
      - returns to reset and the access in flight ends. A write that the
        SMPCLK side has already taken is carried out whole, and one that it
        has not taken is dropped
-     - completes normally
+     - completes normally, with a longer access phase as *Wincanton-DCR
+       interface*, section *APB access*, gives
 
 The full rules are in *Wincanton-DCR interface*, sections *APB access* and
 *Where requests meet*. While ``test_mode`` is high each domain takes its reset
@@ -712,7 +723,7 @@ Hand-off package
 ----------------
 
 ``make handoff`` assembles the chip's delivery from the routed block under
-``build/handoff-3.1``, or under ``build/handoff-2.0``, ``build/handoff-1.3``,
+``build/handoff-3.2``, or under ``build/handoff-2.0``, ``build/handoff-1.3``,
 ``build/handoff-1.2`` or ``build/handoff-1.1`` with ``RELEASE=`` that
 release. None of it is committed. ``MANIFEST.tsv`` lists every file
 with its size, its checksum and the step that made it, under the commit of
@@ -791,9 +802,8 @@ every mode and corner passed with no missing arc.
 Known limitations and estimates
 -------------------------------
 
-Releases 1.1 to 3.0 (revisions 0x01 to 0x04) carry three functional faults.
-Their layouts are frozen, so software must work around them. Release 3.1
-(revision 0x05) mends all three.
+Releases 1.1 to 3.0 (revisions 0x01 to 0x04) carry three functional faults,
+which release 3.1 (revision 0x05) mends.
 
 - A register read that meets the assertion of ``smp_rst_n`` can complete
   with ``pslverr`` low and a value that the register never held, such as 0
@@ -813,22 +823,32 @@ Their layouts are frozen, so software must work around them. Release 3.1
   every record of the first average that starts after a ``LINES`` write,
   up to the second record with status bit 1.
 
-Two more limitations hold in every revision, release 3.1 included:
+Releases 1.1 to 3.1 (revisions 0x01 to 0x05) carry two more, which release
+3.2 (revision 0x06) mends. Their layouts are frozen, so software must work
+around all of them.
 
-- ``smp_rst_n`` must stay low for at least two PCLK periods and four SMPCLK
-  periods (90 ns at the nominal clocks). A shorter pulse that meets the
-  setup phase of a write can let the write take effect although the access
-  ends with ``pslverr``. A simulation of revision 0x05 showed it with a
-  0.7 ns pulse, and never with a 40 ns one.
-- A measurement window pairs with the latest finished reference result,
-  and no restart clears that result. After ``CTRL.enable`` is set again,
-  after ``CTRL.search`` or after a ``PERIOD`` write, a measurement window
-  that closes before the first new reference window pairs with the
-  reference result from before the restart, and its record can be marked
-  valid with a wrong delay. Software must discard the first record after
-  such a restart and the later records of its average, up to the next
-  record with status bit 1. This follows from the RTL and has not been
-  simulated.
+- A refresh that pairs with a reference burst a period further from its
+  measurement burst than the first refresh of its average did stays in that
+  average. This happens when a reference window is skipped, which can occur
+  when a window is due less than 5,990 DSP cycles after its channel's close.
+  Its record is marked valid with a delay that can be wrong by hundreds of
+  samples. Software must discard the records of an average after the first
+  whose ``T_env`` differs from the first record's by more than 1,024
+  samples, up to the next record with status bit 1.
+- A restart (``CTRL.search``, a ``PERIOD`` write) or setting
+  ``CTRL.enable`` again does not clear the reference result and does not end
+  the average. A measurement window after the restart that closes before
+  the first reference window after it pairs with the reference result from
+  before the restart, and its record and the rest of its average can be
+  marked valid with a wrong delay. Software must discard the records after
+  such a restart up to the second record with status bit 1.
+
+A further limitation holds in every revision, release 3.2 included:
+
+- An ``smp_rst_n`` pulse shorter than the interface's minimum (*Ports*) that
+  meets the setup phase of a write can let the write take effect although
+  the access ends with ``pslverr``. A simulation of revision 0x05 showed it
+  with a 0.7 ns pulse, and never with a 40 ns one.
 
 - Clock insertion at ss_100C_1v60 is 3.349 ns on DSPCLK and 3.314 ns on
   SMPCLK, 0.15 ns inside the 3.5 ns limit. The tree moved by 0.1 to 0.15 ns

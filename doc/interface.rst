@@ -2,12 +2,14 @@ Wincanton-DCR interface
 =======================
 
 This document gives what is seen at the ports and registers of the block, in
-revision 0x05 (release 3.1). Revision 0x04 (releases 2.0 and 3.0) is revision
+revision 0x06 (release 3.2). Revision 0x04 (releases 2.0 and 3.0) is revision
 0x03 (release 1.3) with gated SRAM port clocks, and only its ``ID`` differs.
-Revision 0x05 differs from revision 0x04 in ``ID``, in the outcome of a read
-met by ``smp_rst_n`` and in the validity of records. Revisions 0x01 to 0x04
-behave there as *Wincanton-DCR integration notes*, section *Known limitations
-and estimates*, describes. Revisions 0x01 (release 1.1) and 0x02 (release 1.2)
+Revision 0x05 (release 3.1) differs from revision 0x04 in ``ID``, in the
+outcome of a read met by ``smp_rst_n`` and in the validity of records.
+Revision 0x06 differs from revision 0x05 in ``ID`` and in which refreshes
+share an average and a reference result. Revisions 0x01 to 0x05 behave there
+as *Wincanton-DCR integration notes*, section *Known limitations and
+estimates*, describes. Revisions 0x01 (release 1.1) and 0x02 (release 1.2)
 also differ in their error counters, ``STATUS`` bit 5 and ``ID``, which
 *Error counters* sets side by side. The arithmetic behind the record fields
 is in *Wincanton-DCR implementation plan*.
@@ -32,7 +34,9 @@ Ports
      - 1
      - in
      - async
-     - reset of the SMPCLK and DSPCLK logic, active low
+     - reset of the SMPCLK and DSPCLK logic, active low. It must stay low
+       for at least two PCLK periods and four SMPCLK periods (90 ns at the
+       nominal clocks)
    * - ``dig_data``
      - 56
      - in
@@ -166,7 +170,17 @@ of late capture at each synchronizer.
      - 14 at full rate, 15 at half rate
 
 An access that follows another at once also waits for the acknowledge of the
-previous one to fall, which adds up to four cycles. ``pslverr`` and
+previous one to fall, which adds up to four cycles.
+
+After ``presetn`` the APB side raises no request until its reset
+synchronizer has released it, its wake-up flops have counted three cycles and
+the SMPCLK side's ready has passed its synchronizer. Its first request
+therefore rises at the sixth PCLK edge after ``presetn`` rises, or at the
+seventh with late capture at the reset synchronizer. An access that starts
+earlier ends within the table's bound counted from that edge. For an access
+whose setup phase is the first PCLK cycle after the release, that is five
+cycles more than the table: 12 for a register, 13 or 14 for ``HIST_DATA``
+and 15 or 16 for ``TWIDDLE[i]``, at full or half rate. ``pslverr`` and
 ``prdata`` are valid with ``pready``. ``prdata`` is zero after a write or an
 error.
 
@@ -193,9 +207,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4443_5205
-     - block code and revision (0x4443_5204 in revision 0x04, 0x4443_5203
-       in revision 0x03, 0x4443_5202 in revision 0x02, 0x4443_5201 in
+     - 0x4443_5206
+     - block code and revision (0x4443_5205 in revision 0x05, 0x4443_5204
+       in revision 0x04, 0x4443_5203 in revision 0x03, 0x4443_5202 in revision 0x02, 0x4443_5201 in
        revision 0x01)
    * - 0x004
      - ``CTRL``
@@ -208,7 +222,7 @@ Registers
      - RO
      - 0x0000_0004
      - 0 measurement locked, 1 reference locked, 2 idle, 3 DSPCLK at half
-       rate, 4 a reference result exists, 5 ``count_full``: an error count
+       rate, 4 a reference result is held, 5 ``count_full``: an error count
        is at 0xFFFF (revision 0x03, reads 0 before). Bits 0 and 1 rise when
        the channel's search finds a peak at or above ``THRESHOLD`` and stay
        high through the waits and windows that follow, until the channel
@@ -277,6 +291,13 @@ wraps at 2^16. Reserved fields of a written value are not checked.
 - ``CTRL.half_rate`` selects DSPCLK at SMPCLK / 2. The switch takes effect
   within two SMPCLK cycles, and ``STATUS`` bit 3 follows the clock.
 - A write of ``PERIOD`` restarts the search on both channels.
+- A restart is ``CTRL.search``, a write of ``PERIOD`` or a start by
+  ``CTRL.enable``. A window belongs to the restarts before its opening,
+  since a restart inside a window applies at its close. A measurement window
+  pairs only with a reference window that opened between the same two
+  restarts, and the record of any other pairing is invalid. The reference
+  result is dropped at the second restart after its window opened, once no
+  measurement pass runs, which clears ``STATUS`` bit 4.
 - ``STATUS.idle`` is high when neither engine, the correction unit nor the fit
   is busy.
 - The configuration registers are in the SMPCLK domain. ``presetn`` alone
@@ -299,13 +320,13 @@ told from a small one (a channel that skips every window at 10 kHz wraps in
      - revision 0x02 (release 1.2)
      - revision 0x03 (release 1.3)
      - revision 0x04 (releases 2.0 and 3.0)
-     - revision 0x05 (release 3.1)
+     - revisions 0x05 and 0x06 (releases 3.1 and 3.2)
    * - ``ID``
      - 0x4443_5201
      - 0x4443_5202
      - 0x4443_5203
      - 0x4443_5204
-     - 0x4443_5205
+     - 0x4443_5205, 0x4443_5206
    * - event with a count at 0xFFFF
      - the count wraps to 0
      - the count stays at 0xFFFF
@@ -407,8 +428,10 @@ stays high.
      - status: 0 valid, 1 first refresh of an average, 2 DSPCLK at half rate
        when the measurement window closed; other bits zero. A record is
        valid when, in every refresh of its average, both windows were
-       locked and the reference result had been fitted over the lines that
-       the measurement pass took
+       locked, both opened between the same two restarts, and the reference
+       result had been fitted over the lines that the measurement pass took.
+       ``T`` of a valid record is the delay to the reference burst that its
+       ``T_env`` names
    * - 0
      - 15:0
      - sequence number, counting records produced since reset
@@ -427,6 +450,15 @@ stays high.
    * - 3
      - 31:0
      - ``a``, phase slope in units of 2^-24 turn a line, signed
+
+A record starts a new average (status bit 1) after reset, after
+``CTRL.avg_restart``, a write of ``LINES`` or ``AVG_LENGTH`` or a restart
+(*Registers*), after ``AVG_LENGTH`` refreshes,
+after an invalid refresh and after a refresh whose measurement window opened
+before the latest restart. It also starts one when its ``S_m - S_r`` minus
+that of the average's first refresh lies outside -512 to 511 words. That is
+a pairing with another reference burst, for example when a reference window
+was skipped, since ``PERIOD`` is at least 2,048 words.
 
 The record buffer holds the record on offer and one more. A record on offer
 never changes before its last beat has been taken. A new record that finds
@@ -451,6 +483,11 @@ Where requests meet
      - the open window completes; ``THRESHOLD`` applies to the next
        comparison, for an open window the one at its close, and ``PERIOD``
        restarts the search after the close
+   * - restart while windows are open or passes are pending
+     - the open windows and the pending passes complete and count as before
+       the restart. A measurement window from after the restart that closes
+       before the first reference window from after it gives an invalid
+       record. No average holds refreshes from both sides of the restart
    * - twiddle write or read while an engine, the correction unit or the fit
      - ``pslverr`` and no change; ``STATUS.idle`` shows when the table is
        free. Between the idle check and the table write the DSPCLK side gives
@@ -460,7 +497,9 @@ Where requests meet
      - the record on offer holds; one more record waits; a third is dropped
        and counted
    * - window due while its channel's banks are busy
-     - skipped whole, counted in ``OVERRUNS``, prediction one period on
+     - skipped whole, counted in ``OVERRUNS``, prediction one period on. A
+       measurement window that then pairs with a reference burst other than
+       that of its average's first refresh starts a new average
    * - overrun or dropped record in the SMPCLK cycle in which a read clears
        its count (revision 0x02)
      - counted; the next read returns 1
@@ -483,7 +522,8 @@ Where requests meet
        has not taken is dropped, so no register ever takes a partial value;
        the configuration and the processing continue
    * - first access after either reset ends
-     - completes normally, as any later access
+     - completes normally. After ``presetn`` its access phase can be longer
+       than the table under *APB access* gives, by the bound stated there
    * - read of ``HIST_DATA`` while a measurement pass writes the history
      - the entry of the refresh being written may be the old or the new
        value; the other half of the history is stable

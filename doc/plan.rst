@@ -89,6 +89,10 @@ A restart (``CTRL.search``, a write of ``PERIOD``) applies at once in search
 and wait, and at the close in a window. Clearing ``CTRL.enable`` stops a
 channel at the next word in search or wait, and after the close in a window.
 Setting it again before that close cancels the stop.
+
+The capture unit counts restarts and starts by ``CTRL.enable`` in a 12-bit
+restart count, and each window takes the count when it opens. A window open
+at a restart thus counts as before it, as its channel treats it.
 ``PERIOD`` must be at least 2,048, so a channel's windows never overlap.
 
 The offset between the two channels' centerbursts is the coarse time of
@@ -269,8 +273,15 @@ holds ``mag_i >>> 1`` in bits 31:16 and ``psi_i`` in bits 15:0. The history
 thus keeps the last two refreshes.
 
 An average starts afresh after reset, on ``CTRL.avg_restart``, on a write
-of ``LINES`` or ``AVG_LENGTH``, after ``AVG_LENGTH`` refreshes, and after a
-refresh that is not valid (see *Fit and integer order*).
+of ``LINES`` or ``AVG_LENGTH``, on a restart or a start by ``CTRL.enable``,
+after ``AVG_LENGTH`` refreshes, after a refresh that is not valid (see *Fit
+and integer order*) and after a refresh whose measurement window opened
+before the latest restart. It also starts afresh on a refresh whose
+``(S_m - S_r) - d0`` lies outside -512 to 511 words, the reach of ``delta``.
+Such a refresh pairs with another reference burst than the first refresh
+did, since ``PERIOD`` is at least 2,048 words, and the fit resolves the
+order from d0 (see *Fit and integer order*), so it must not join the
+average.
 
 Unwrapping and sums
 -------------------
@@ -323,17 +334,24 @@ envelope delay picks the nearest of those candidates (M), and the carrier
 phase at the mean line then fixes the integer order N, which gives the delay
 T to a small fraction of a sample. All arithmetic is 64-bit.
 
+Ts comes from d0, the first refresh's pairing, and ``T_env`` from the
+current refresh, so every refresh of an average must pair with the same
+reference burst offset. A refresh paired a period further away would take
+the candidate nearest the delay plus that period, a multiple of
+2,048 / 2^L samples on, not the period itself.
+
 The measured ``pbar`` still holds the phase of ``kk * d0 / 2,048`` turns that
 the window offset d0 gives the mean line, because the delta term removes only
 later moves. ``pc`` takes that phase out and keeps the result within one turn,
 so N counts the carrier turns of the whole delay.
 
 A refresh is valid when its measurement window and its paired reference
-window were both locked, a reference result exists, and that result was
-fitted over the lines that the measurement pass takes (the same
-``LINES.first`` and ``LINES.step``). A refresh that is not valid ends its
-average, so a record is valid only when every refresh of its average was
-valid, and only then is its status bit 0 set. Without any reference
+window were both locked and opened with the same restart count, a reference
+result exists, and that result was fitted over the lines that the
+measurement pass takes (the same ``LINES.first`` and ``LINES.step``). A
+refresh that is not valid ends its average, so a record is valid only when
+every refresh of its average was valid, and only then is its status bit 0
+set. Without any reference
 result since reset, the pass uses ``a_r = b_r = 0``, ``S_r = S_m`` and
 ``E_r = E_m``, and the record is invalid.
 
@@ -356,7 +374,23 @@ At half rate, when the reference window's last word comes one SMPCLK cycle
 after the measurement window's, the two closes can reach the sequencer at
 one DSPCLK edge or at two, depending on the DSPCLK phase, which no port
 shows. The record then refers to that reference burst or to the one a
-period earlier.
+period earlier, and a change of pairing starts a new average.
+
+The record is valid only when both windows opened with the same restart
+count. The reference result is dropped at the second restart after its
+window opened, once no measurement pass runs or starts, since the fit reads
+its peak. A result that waits for its measurement window through one
+restart stays usable, while one that is held through many restarts, with
+the reference channel searching, can never match a later count. The count
+cannot wrap within the life of a window and its passes, about 13,000 words
+at half rate, because every restart is an APB write, which takes at least
+four SMPCLK cycles through the handshake, so at most about 3,300 restarts
+fit in that time.
+
+A restart also sets ``avg_restart``, one SMPCLK cycle before the count
+steps. A measurement pass that starts in that cycle starts a new average,
+and so does the next refresh, since that pass still compares its window
+with the old count.
 
 Refresh timing
 --------------

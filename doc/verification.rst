@@ -417,12 +417,74 @@ run of the same stimulus or reset, and ``+test=`` also selects it alone:
        records are invalid, the next ones valid first refreshes, and every
        valid record lies within 0.05 sample of the true delay
 
-Each check fails on revision 0x04 and on revision 0x05 with its mend undone
-(``tests/faults/regs_response_reset.patch``, ``seq_average_kept.patch``,
-``seq_lines_unchecked.patch``, planted by ``signoff/dcr_compact.toml``),
-and passes on revision 0x05 (run 23). The true delay of a case is
+Each check fails on revision 0x04 and passes on revision 0x05 (run 23).
+``read_reset`` and ``lines_between`` also fail with their mend undone
+(``tests/faults/regs_response_reset.patch`` and
+``seq_lines_unchecked.patch``, planted by ``signoff/dcr_compact.toml``).
+On revision 0x06 the refresh after an invalid one in ``avg_validity``
+pairs with another reference burst and starts a new average for that
+reason too, so the undone rule (``seq_average_kept.patch``) is caught by
+``invalid_ends_average`` below. The true delay of a case is
 retyped in the bench from the case generator, since the case files do not
 hold its fraction of a sample.
+
+Revision 0x06, pairing and restarts
+-----------------------------------
+
+Release 3.2 is verified on a copy with the patches of ``eco/``,
+``eco/meco1/``, ``eco/lp/``, ``eco/rev05/`` and then ``eco/rev06/``
+applied (``make rev06-src``, under ``build/rev06/src``). Every run and
+check of revision 0x05 stays, and ``ID`` is expected as 0x4443_5206.
+Revision 0x06's bench patch adds four checks, each after a run of the same
+stimulus, and ``+test=`` also selects each alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (run)
+     - what it checks
+   * - ``skip_pairing`` (after ``overrun``)
+     - case skip_pairing: windows fall due about 5,906 DSP cycles after a
+       close, so reference windows are skipped and measurement windows pair
+       one or two periods back. The run must see a skipped reference window
+       and a change of pairing. Every valid record lies within 0.02 sample
+       of the delay to the reference burst that its ``T_env`` names, and a
+       valid record that pairs differently from the one before it starts a
+       new average
+   * - ``restart_pairing`` (after ``offset7990``)
+     - offset7990, whose measurement burst comes 10 words first, with a
+       restart by ``CTRL.search`` at ``AVG_LENGTH`` 2, by ``CTRL.enable``
+       cleared and set at ``AVG_LENGTH`` 2 and by a ``PERIOD`` write at
+       ``AVG_LENGTH`` 4. No valid record names a reference burst from before
+       the restart, no average holds records from both sides, every valid
+       record lies within 0.05 sample of the true delay, and a valid record
+       follows each restart
+   * - ``drop_in_pass`` (after ``offset7990``)
+     - two restarts written just after a measurement pass has started. That
+       pass's record is valid and equals the case's, every valid record
+       lies within 0.05 sample of the true delay, and a valid record
+       follows
+   * - ``invalid_ends_average`` (after ``offset2000``)
+     - offset2000 at ``AVG_LENGTH`` 8 with ``THRESHOLD`` raised while one
+       measurement window is open: that record is invalid, and the next,
+       which pairs as the average before it did, is a valid first refresh
+
+Each check fails on revision 0x05 or on revision 0x06 with a mend undone
+(``tests/faults/seq_pairing_kept.patch``, ``seq_restart_ignored.patch``,
+``seq_reference_dropped_in_pass.patch`` and, for the rule of revision 0x05
+that ``avg_validity`` no longer reaches, ``seq_average_kept.patch``,
+planted by ``signoff/dcr_compact.toml``), and passes on revision 0x06
+(run 25). skip_pairing is a stimulus-only case: the reference model cannot
+tell which of its windows are skipped, so ``check_model.py`` checks its
+files but no records, and the bench judges the records against the true
+delay. The reference model starts a new average when a refresh's offset
+moves out of the reach of ``delta``, and every other committed case is
+unchanged under that rule.
+
+Not covered by a test: a restart whose ``avg_restart`` meets the start of a
+measurement pass in the same DSP cycle (seen in a reviewer's sweep of the
+write time, 3 of 24 tries, and mended), restarts at half rate, and two
+restarts inside one window.
 
 Coverage
 --------
