@@ -206,6 +206,16 @@ standard-cell area without macros.
      - as run 23
      - router 0; KLayout 0
      - 516,694
+   * - ``r25_rev06``
+     - revision 0x06 laid out again in release 3.0's outline (release
+       3.2); SIGNOFF PASS at ``dcr_compact`` and ``dcr_compact_half`` in
+       the tree
+     - -0.039 / +0.934 at global route; +1.075 / +1.075 sign-off
+     - 0 / 0
+     - +0.045 sign-off (shift, ff); +0.126 in full and half
+     - 141 at global route, 161 at the route stage (allowance 250)
+     - router 0; KLayout 0
+     - 529,420
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0
@@ -228,3 +238,7 @@ clusters with the register file's registers.
 ``release31_routed.png``, ``release31_clock.png`` and ``release31_spare.png``
 show run 23's block of release 3.1: routed, its clock tree, and its spare
 clusters with the register file's registers.
+``release32_routed.png``, ``release32_units.png``, ``release32_clock.png``
+and ``release32_spare.png`` show run 25's block of release 3.2: routed,
+its placement by unit with the 150 um register file band, its clock tree,
+and its spare clusters.

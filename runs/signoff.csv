@@ -14,33 +14,33 @@ dcr,synth_cells,39813
 dcr,timed_endpoints,39386
 dcr,wire_length_um,3.12089e+06
 dcr_compact,bench_refresh_dsp_cycles,5602
-dcr_compact,cell_area_um2,516694
+dcr_compact,cell_area_um2,529420
 dcr_compact,core_area_um2,4.20734e+06
 dcr_compact,die_area_um2,4.29401e+06
-dcr_compact,excepted_endpoints,924
+dcr_compact,excepted_endpoints,920
 dcr_compact,exceptions,18
-dcr_compact,hold_slack_ns,0.091471
+dcr_compact,hold_slack_ns,0.045092
 dcr_compact,max_delays_ns,10
 dcr_compact,period_ns,12.5
-dcr_compact,power_mw,75.4657
-dcr_compact,setup_slack_ns,0.930775
-dcr_compact,synth_cells,40148
-dcr_compact,timed_endpoints,39450
-dcr_compact,wire_length_um,3.00548e+06
+dcr_compact,power_mw,76.0032
+dcr_compact,setup_slack_ns,1.07503
+dcr_compact,synth_cells,40681
+dcr_compact,timed_endpoints,39960
+dcr_compact,wire_length_um,3.04901e+06
 dcr_compact_half,bench_refresh_dsp_cycles,5598
-dcr_compact_half,cell_area_um2,516694
+dcr_compact_half,cell_area_um2,529420
 dcr_compact_half,core_area_um2,4.20734e+06
 dcr_compact_half,die_area_um2,4.29401e+06
-dcr_compact_half,excepted_endpoints,924
+dcr_compact_half,excepted_endpoints,920
 dcr_compact_half,exceptions,18
-dcr_compact_half,hold_slack_ns,0.091471
+dcr_compact_half,hold_slack_ns,0.045092
 dcr_compact_half,max_delays_ns,10
 dcr_compact_half,period_ns,12.5
-dcr_compact_half,power_mw,60.4166
-dcr_compact_half,setup_slack_ns,0.930775
-dcr_compact_half,synth_cells,40148
-dcr_compact_half,timed_endpoints,39450
-dcr_compact_half,wire_length_um,3.00548e+06
+dcr_compact_half,power_mw,60.6677
+dcr_compact_half,setup_slack_ns,1.07503
+dcr_compact_half,synth_cells,40681
+dcr_compact_half,timed_endpoints,39960
+dcr_compact_half,wire_length_um,3.04901e+06
 dcr_eco1,bench_refresh_dsp_cycles,5602
 dcr_eco1,cell_area_um2,507644
 dcr_eco1,core_area_um2,5.80851e+06

@@ -8,88 +8,102 @@ two radix-2 FFT engines, corrects and coherently averages 256 comb lines,
 fits line phase against frequency and returns one 64-bit-beat distance record
 per refresh, at 10 kHz in full-rate mode and 5 kHz in half-rate mode.
 
-![routed block of release 3.1](runs/release31_routed.png)
+![routed block of release 3.2](runs/release32_routed.png)
 
-## Release 3.1
+## Release 3.2
 
-Release 3.1 (levels `dcr_compact` and `dcr_compact_half`) carries revision
-0x05, which mends three functional faults of revisions 0x01 to 0x04, each of
-which gave a wrong value marked good (`doc/interface.rst`,
+Release 3.2 (levels `dcr_compact` and `dcr_compact_half`) carries revision
+0x06, which mends two more faults of revisions 0x01 to 0x05, each of which
+gave a valid record with a wrong delay (`doc/interface.rst`,
 `doc/integration.rst`):
 
-- A register read met by the assertion of `smp_rst_n` could complete with
-  `pslverr` low and a value the register never held. The response
-  registers now have no reset, so such a read ends with `pslverr` or with
-  the value that the register held when the SMPCLK side answered.
-- A refresh made without a locked reference result stayed in its average,
-  and later records of that average were marked valid with a wrong delay.
-  A refresh that is not valid now ends its average.
-- A `LINES` write between a reference pass and its measurement pass gave a
-  valid record rotated by a reference fitted over other lines. Each
-  reference result now keeps its lines, and a measurement pass on other
-  lines gives an invalid record.
+- A refresh that paired with a reference burst a period further away than
+  the first refresh of its average stayed in that average, and the fit
+  then picked the order about 470 samples off. This happens whenever a
+  reference window is skipped. A refresh whose `S_m - S_r` moves more than
+  -512 to 511 words from that of the average's first now starts a new
+  average.
+- After a restart (`CTRL.search`, a `PERIOD` write, `CTRL.enable` set
+  again) the first measurement window paired with the reference result
+  from before it, and the average ran on. The capture unit now counts
+  restarts, each window carries the count from its opening, a record is
+  valid only when both its windows opened between the same two restarts,
+  and no average holds refreshes from both sides of a restart.
 
-`ID` reads 0x4443_5205. The patches are in `eco/rev05/`, stacked on those
-of revisions 0x02 to 0x04 in a copy under `build/rev05/src`. The bench of
-revision 0x05 adds three checks that fail on revision 0x04, and
-`signoff/dcr_compact.toml` plants each mend undone as a fault that the bench
-must catch. The reference model ends an average at an invalid refresh, and
-every committed case is unchanged under that rule. Revision 0x05 needs 13
-more registers, so it is laid out again from synthesis in release 3.0's
-outline, with release 3.0's pins and pin positions and release 2.0's pin
-order, by the same stages and settings (run 23, `runs/r23_rev05.rst`,
-pictures `runs/release31_routed.png`, `runs/release31_clock.png`,
-`runs/release31_spare.png`).
+`ID` reads 0x4443_5206. The patches are in `eco/rev06/`, stacked on those
+of revisions 0x02 to 0x05 in a copy under `build/rev06/src`. The bench of
+revision 0x06 adds four checks, one with a new stimulus-only case, each of
+which fails on revision 0x05 or with its mend undone, and
+`signoff/dcr_compact.toml` plants seven faults, five of them the mends of
+revisions 0x05 and 0x06 undone. The reference model applies the same
+pairing rule, and every other committed case is unchanged. Revision 0x06
+needs 73 more registers, so it is laid out again from synthesis in release
+3.0's outline with release 3.0's pins and release 2.0's pin order (run 25,
+`runs/r25_rev06.rst`, pictures `runs/release32_routed.png`,
+`runs/release32_units.png`, `runs/release32_clock.png`,
+`runs/release32_spare.png`). The compact variant's register file band is
+now 150 um tall, its global-route allowance 250 edges, the spare stage
+mends OpenROAD's antenna ratios, and the ECO's early-pin step looks at SRAM
+clock pins alone and sizes its delay to the lead.
 
-| figure (run 23, sign-off in the tree) | release 3.0 | release 3.1 |
+| figure (run 25, sign-off in the tree) | release 3.1 | release 3.2 |
 | --- | --- | --- |
-| revision, `ID` | 0x04, 0x4443_5204 | 0x05, 0x4443_5205 |
+| revision, `ID` | 0x05, 0x4443_5205 | 0x06, 0x4443_5206 |
 | die area, core | 4.294 mm2, 1,872.66 x 2,246.72 um | the same |
-| synthesized cells, registers | 40,057, 5,956 | 40,148, 5,969 |
-| cell area (spares included) | 509,824 um2 | 516,694 um2 |
-| wire length | 3.084 m | 3.005 m |
-| power, full-rate workload (tt_025C_1v80) | 75.61 mW | 75.47 mW |
-| power, half-rate run | 60.46 mW | 60.42 mW |
-| setup full / half / shift at ss | +0.583 / +0.914 / +14.338 ns | +0.931 / +1.006 / +13.624 ns |
-| hold, worst (ff) | +0.062 ns (shift) | +0.091 ns (full and half) |
-| insertion SMPCLK / DSPCLK at ss | 3.158 / 3.320 ns | 3.193 / 3.474 ns |
-| DSPCLK skew / crossing skew at ss | 0.529 / 0.339 ns | 0.474 / 0.242 ns |
-| IR drop, worst rail | 0.143 % | 0.142 % |
-| clock-pin slew at tt | 0.143 ns | 0.140 ns |
+| synthesized cells, registers | 40,148, 5,969 | 40,681, 6,042 |
+| cell area (spares included) | 516,694 um2 | 529,420 um2 |
+| wire length | 3.005 m | 3.049 m |
+| power, full-rate workload (tt_025C_1v80) | 75.47 mW | 76.00 mW |
+| power, half-rate run | 60.42 mW | 60.67 mW |
+| setup full / half / shift at ss | +0.931 / +1.006 / +13.624 ns | +1.075 / +1.075 / +13.251 ns |
+| hold, worst (ff) | +0.091 ns (full and half) | +0.045 ns (shift); +0.126 ns (full and half) |
+| insertion SMPCLK / DSPCLK at ss | 3.193 / 3.474 ns | 3.285 / 3.422 ns |
+| DSPCLK skew / crossing skew at ss | 0.474 / 0.242 ns | 0.387 / 0.194 ns |
+| IR drop, worst rail | 0.142 % | 0.147 % |
+| clock-pin slew at tt | 0.140 ns | 0.139 ns |
 
 The sign-off command gives `SIGNOFF PASS` at `dcr_compact` in the tree (31
 checks: lock, frozen pin order against release 2.0's rebuilt DEF, goals
-and four planted faults, three of them the mends undone; the record was
-renewed) and at
+and seven planted faults; the record was renewed) and at
 `dcr_compact_half` (30 checks), and `scripts/power_compare.py` shows
-half-rate power 15.05 mW below full rate. Every own script passes on the
+half-rate power 15.34 mW below full rate. Every own script passes on the
 level: scan shift, rate switch, four-state reset, counter simulation, port
 clock simulation and its planted faults, spare check and its planted
 faults, clock report at three corners, the floorplan check at 60 % and its
-failure against 44 %. `make handoff` builds release 3.1's delivery, whose
-Liberty lies within 0.041 ns of flat timing, and `make handoff-check-faults`
-passes on it (run 23).
+failure against 44 %. `make handoff` builds release 3.2's delivery, whose
+Liberty lies within 0.027 ns of flat timing, and `make handoff-check-faults`
+passes on it (run 25).
 
-Release 3.1 is **signed off**. A clean clone of commit 8f1db59, with the
-locked specification beside it, ran `make signoff` from an empty build
-folder and `HOME`: `SIGNOFF PASS` at `dcr_compact` (32 checks, the lock and
-the record among them) and `dcr_compact_half` (31 checks), every own
-script, and release 2.0's routed block at its recorded digest, 18 steps
-passed and 0 failed in 123 minutes; the block it built is byte for byte
-the one signed off in the tree. The same clone then ran `make handoff` and
-`make handoff-check-faults` (`runs/r24_release.rst`). Three
-aims of the derivative are missed and stand in `tb/pending`: DSPCLK
-insertion at ss is 3.474 ns against release 3.0's 3.320 ns and the aim of
-3.349 ns (within the specification's 3.5 ns), DSPCLK skew is 0.474 ns
-against 0.2 ns, and the half-mode worst path (+1.006 ns) is not shorter
-than release 2.0's (+1.018 ns).
+Release 3.2 is **not yet signed off**: `make signoff` has not yet run from
+a clean clone of its commit. Two aims of the derivative are missed and
+stand in `tb/pending`: DSPCLK insertion at ss is 3.422 ns against the aim
+of 3.349 ns (within the specification's 3.5 ns), and DSPCLK skew is
+0.387 ns against 0.2 ns. The half-mode worst path, +1.075 ns, now has more
+slack than release 2.0's +1.018 ns, which meets that aim.
 
-Releases 1.1 to 3.0 carry the three faults. Their layouts are frozen and
-not mended, and `doc/integration.rst` (*Known limitations and estimates*)
+## Release 3.1
+
+Release 3.1 (commit fd6dc3a) carries revision 0x05, which mends three
+functional faults of revisions 0x01 to 0x04, each of which gave a wrong
+value marked good: a register read met by the assertion of `smp_rst_n`
+could complete with `pslverr` low and a value the register never held, a
+refresh made without a locked reference result stayed in its average, and
+a `LINES` write between a reference pass and its measurement pass gave a
+valid record rotated by a reference fitted over other lines. It is laid
+out from synthesis in release 3.0's outline (run 23, `runs/r23_rev05.rst`,
+pictures `runs/release31_routed.png`, `runs/release31_clock.png`,
+`runs/release31_spare.png`) and is **signed off**: a clean clone of commit
+8f1db59 ran `make signoff` with `SIGNOFF PASS` at `dcr_compact` (32
+checks) and `dcr_compact_half` (31 checks) and every own script, 18 steps
+in 123 minutes, then `make handoff` and `make handoff-check-faults`
+(`runs/r24_release.rst`). It keeps the two faults that release 3.2 mends.
+
+Releases 1.1 to 3.1 keep their faults. Their layouts are frozen and not
+mended, and `doc/integration.rst` (*Known limitations and estimates*)
 tells software how to work around them. Their levels, ECO scripts and
-patches stay in the tree, outside `make signoff` and CI, and `make signoff`
-at commit 547d20b rebuilds and signs off all eight of their
-configurations as run 22 did.
+patches stay in the tree, outside `make signoff` and CI: `make signoff` at
+commit 547d20b rebuilds and signs off all eight configurations of releases
+1.1 to 3.0 as run 22 did, and at commit fd6dc3a release 3.1 as run 24 did.
 
 ## Release 3.0
 
@@ -290,40 +304,43 @@ release 1.2's from run 12, the sign-off of level `dcr_eco1`, release 1.3's
 from run 15, the sign-off of level `dcr_meco1` in the tree, release 2.0's
 from run 18, the sign-off of level `dcr_lp` in the tree, and release 3.0's
 from run 21, the sign-off of level `dcr_compact` at commit 547d20b in the
-tree, and release 3.1's from run 23, the sign-off of level `dcr_compact` in
-the tree (`runs/README.rst`), unless another run is named. Releases 1.1 to
+tree, release 3.1's from run 23 and release 3.2's from run 25, the
+sign-offs of level `dcr_compact` in the tree (`runs/README.rst`), unless
+another run is named. Releases 1.1 to
 2.0 are held to the specification's starting utilization of 44 %; releases
-3.0 and 3.1 are held to their own outline at 60 % (*Compact outline* in
+3.0 to 3.2 are held to their own outline at 60 % (*Compact outline* in
 `doc/plan.rst`), which replaces that target for `dcr_compact` and
 `dcr_compact_half` only.
 
-| target (the specification's) | release 1.1 | release 1.2 | release 1.3 | release 2.0 | release 3.0 | release 3.1 | source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | the same | the same | the same | the same | bench |
-| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | the same | the same | the same | the same | bench runs `offset*` |
-| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | +0.856, +1.527, +14.376 ns | +0.964, +1.018, +13.093 ns | +0.583, +0.914, +14.338 ns | +0.931, +1.006, +13.624 ns | sign-off |
-| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | +0.051 ns; +0.107 ns | +0.035 ns; +0.117 ns | +0.062 ns; +0.125 ns | +0.091 ns (full and half, ff); +0.100 ns in shift | sign-off |
-| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the same | setup +0.939 ns, hold +0.127 ns | setup +0.421 ns, hold +0.145 ns | setup +0.830 ns, hold +0.117 ns | the flow's own timing |
-| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | 3.318 and 3.349 ns at the slow corner | 3.454 and 3.479 ns; 1.88 / 1.87 ns; 1.25 / 1.25 ns | 3.158 and 3.320 ns; 1.69 / 1.79 ns; 1.12 / 1.17 ns | 3.193 and 3.474 ns; 1.74 / 1.84 ns; 1.16 / 1.20 ns | clock report |
-| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | 0.155 and 0.143 ns | 0.358 and 0.322 ns | 0.529 and 0.339 ns | 0.474 and 0.242 ns | clock report |
-| starting utilization 44% (release 3.0: its own 60 %), 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | the same floorplan | 43.94%, the same core, pins and pin order | 60.02 % against its own 60 %, core 1,872.66 x 2,246.72 um, release 2.0's pin order | 60.03 % against its own 60 %, release 3.0's core and pins, release 2.0's pin order | floorplan check, frozen check |
-| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | the same, met5 and via4 unchanged by the change | met; routing, antennas, DRC and LVS pass | met; routing, antennas, DRC and LVS pass | met; routing, antennas, DRC and LVS pass | sign-off |
-| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | 0.231% worst | 0.152% VDD, 0.160% VSS (2.73 and 2.88 mV) | 0.143% VDD, 0.140% VSS (2.57 and 2.52 mV) | 0.142 % worst rail (2.56 mV) | sign-off |
-| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | the same on revision 0x03 | the same on revision 0x04 | the same on revision 0x04 | the same on revision 0x05 | rate-switch simulation |
+| target (the specification's) | release 1.1 | release 1.2 | release 1.3 | release 2.0 | release 3.0 | release 3.1 | release 3.2 | source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| refresh within 6,600 DSP cycles after the window closes | 5,942 at most over the bench runs (5,602 in the workload) | the same | the same | the same | the same | the same | the same | bench |
+| 10 kHz at full rate at any channel offset | sustained at offsets 0, 2,000, 4,000 and 7,990 words | the same | the same | the same | the same | the same | the same | bench runs `offset*` |
+| setup at ss_100C_1v60 with 5% OCV, all modes | +0.856 ns full, +1.962 ns half, +14.449 ns shift | +0.856, +1.959, +14.443 ns | +0.856, +1.527, +14.376 ns | +0.964, +1.018, +13.093 ns | +0.583, +0.914, +14.338 ns | +0.931, +1.006, +13.624 ns | +1.075, +1.075, +13.251 ns | sign-off |
+| hold at every corner | +0.051 ns worst (shift, ff_n40C_1v95); +0.106 ns in full and half | +0.051 ns; +0.107 ns | +0.051 ns; +0.107 ns | +0.035 ns; +0.117 ns | +0.062 ns; +0.125 ns | +0.091 ns (full and half, ff); +0.100 ns in shift | +0.045 ns (shift, ff); +0.126 ns in full and half | sign-off |
+| scan capture (`test_mode` 1, `scan_en` 0) | setup +0.739 ns (ss_100C_1v60), hold +0.115 ns (ff_n40C_1v95) | the same | the same | setup +0.939 ns, hold +0.127 ns | setup +0.421 ns, hold +0.145 ns | setup +0.830 ns, hold +0.117 ns | setup +0.896 ns, hold +0.139 ns | the flow's own timing |
+| SMPCLK and DSPCLK insertion within 3.5 ns | 3.314 and 3.349 ns at the slow corner; 1.79 / 1.81 ns typical, 1.20 / 1.21 ns fast | 3.318 and 3.349 ns; 1.80 / 1.81 ns; 1.20 / 1.21 ns | 3.318 and 3.349 ns at the slow corner | 3.454 and 3.479 ns; 1.88 / 1.87 ns; 1.25 / 1.25 ns | 3.158 and 3.320 ns; 1.69 / 1.79 ns; 1.12 / 1.17 ns | 3.193 and 3.474 ns; 1.74 / 1.84 ns; 1.16 / 1.20 ns | 3.285 and 3.422 ns; 1.77 / 1.82 ns; 1.17 / 1.20 ns | clock report |
+| skew within 0.6 ns per domain and at crossings, both rate modes | at most 0.16 ns per domain and 0.14 ns at the crossings (slow corner) | 0.155 and 0.143 ns | 0.155 and 0.143 ns | 0.358 and 0.322 ns | 0.529 and 0.339 ns | 0.474 and 0.242 ns | 0.387 and 0.194 ns | clock report |
+| starting utilization 44% (release 3.0: its own 60 %), 1.2:1, long side west | 43.92%, core 2,199.26 x 2,641.12 um held from RTL freeze | the same floorplan | the same floorplan | 43.94%, the same core, pins and pin order | 60.02 % against its own 60 %, core 1,872.66 x 2,246.72 um, release 2.0's pin order | 60.03 % against its own 60 %, release 3.0's core and pins, release 2.0's pin order | 60.14 % against its own 60 %, release 3.0's core and pins, release 2.0's pin order | floorplan check, frozen check |
+| signals on met1 to met4, power on met4 and met5 | met; routing, antennas, DRC and LVS pass | the same | the same, met5 and via4 unchanged by the change | met; routing, antennas, DRC and LVS pass | met; routing, antennas, DRC and LVS pass | met; routing, antennas, DRC and LVS pass | met; routing, antennas, DRC and LVS pass | sign-off |
+| static IR drop within 3% per rail | 0.226% VDD, 0.231% VSS (4.06 and 4.16 mV) fed at the strap ends, estimate | 0.226%, 0.231% | 0.231% worst | 0.152% VDD, 0.160% VSS (2.73 and 2.88 mV) | 0.143% VDD, 0.140% VSS (2.57 and 2.52 mV) | 0.142 % worst rail (2.56 mV) | 0.147 % worst rail (2.65 mV) | sign-off |
+| 200 rate switches in 40,000 cycles, no phase under 6.25 ns, no lost word | 200 switches by cycle 33,396, no phase or period error, 8 windows checked word by word | the same on the patched RTL | the same on revision 0x03 | the same on revision 0x04 | the same on revision 0x04 | the same on revision 0x05 | the same on revision 0x06 | rate-switch simulation |
 
 Power on the full-rate workload is 99.08 mW (release 1.1), 99.12 mW
 (release 1.2), 99.12 mW (release 1.3), 75.67 mW (release 2.0),
-75.61 mW (release 3.0) and 75.47 mW (release 3.1) at tt_025C_1v80, of which
+75.61 mW (release 3.0), 75.47 mW (release 3.1) and 76.00 mW (release 3.2)
+at tt_025C_1v80, of which
 the SRAMs' Liberty power is 32.9 mW in releases 1.1 to 1.3, 9.40 mW in
 releases 2.0 and 3.1 and 9.39 mW in release 3.0, and every level adds the
 specification's 5 mW for each of the eight macros (typical SRAM views, so
 an estimate). Clock pins see at most 0.118 ns (0.121 ns) of slew at the
 typical corner, 0.117 ns in release 2.0, 0.143 ns in release 3.0 and
-0.140 ns in release 3.1 (limit 0.150 ns). Coverage is 99.7% of lines and
+0.140 ns in release 3.1 and 0.139 ns in release 3.2 (limit 0.150 ns). Coverage is 99.7% of lines and
 99.6% of branches at every level; mutants 28 of 30 and 20 of 20 are caught
 at every level up to release 3.0, and 28 of 30 and 19 of 20 in release
 3.1's sign-off of run 23, whose survivor in the new line comparison was
-then caught by a better check of the bench (run 23).
+then caught by a better check of the bench (run 23); release 3.2 gives
+28 of 30 and 20 of 20 (run 25).
 Release 1.3's half-mode setup slack fell from +1.958 to +1.527 ns because
 the new `ID` term lies on the payload crossing into `rsp_rdata[0]` (run 15).
 In release 2.0 the worst path of both rate modes is the history's read data
@@ -334,6 +351,9 @@ register file's error-counter adder (+0.914 ns, the same in full mode);
 the history read is no longer among the five worst SMPCLK paths (run 21).
 In release 3.1 the worst full-mode path lies in the fit (+0.931 ns) and the
 worst half-mode path is again the error-counter adder (+1.006 ns, run 23).
+In release 3.2 the worst full-mode path lies in the reference engine's
+butterfly (+1.075 ns) and the worst half-mode path is the new restart
+count into the sequencer (+1.075 ns, run 25).
 
 ## What is closed and what is open
 
@@ -364,52 +384,56 @@ digests, the power comparison and its planted reports, and the hand-off
 with its planted-fault check pass. For release 3.1 the whole sign-off of
 `dcr_compact` and `dcr_compact_half`, in the tree and from a clean clone,
 with the three new bench checks, the four planted faults and every own
-script, passes (runs 23 and 24).
+script, passes (runs 23 and 24). For release 3.2 the whole sign-off of
+`dcr_compact` and `dcr_compact_half` in the tree, with the four new bench
+checks, the seven planted faults and every own script, passes (run 25).
 
 Open:
 
-- Revision 0x05 mends only the three faults asked for. Two more were found
-  while it was made and stay open in every revision, release 3.1
-  included (`doc/integration.rst`, *Known limitations and estimates*, and
-  `doc/design_review.rst`): a measurement window that closes first after
-  a restart (`CTRL.enable` set again, `CTRL.search`, a `PERIOD` write)
-  pairs with the reference result from before the restart and can give a
-  valid record with a wrong delay (read from the RTL, not simulated), and
-  an `smp_rst_n` pulse shorter than about two PCLK periods can let a write
+- Releases 1.1 to 3.1 keep the faults that later revisions mend, with the
+  workarounds in `doc/integration.rst` (*Known limitations and
+  estimates*). In every revision an `smp_rst_n` pulse shorter than the
+  interface's minimum (two PCLK and four SMPCLK periods) can let a write
   that ends with `pslverr` take effect (seen in simulation with 0.7 ns).
-- Release 3.1's DSPCLK insertion at ss, 3.474 ns, is within the
-  specification's 3.5 ns by 26 ps and over the derivative's aim of
-  3.349 ns, which release 3.0 met (`tb/pending`, `compact_insertion`; no
-  attempt yet).
+- Release 3.2's DSPCLK insertion at ss, 3.422 ns, is within the
+  specification's 3.5 ns and over the derivative's aim of 3.349 ns, which
+  release 3.0 met (`tb/pending`, `compact_insertion`). The latest pin is
+  `u_bank_r1` port 1, whose gate lies about 800 um of wire from it.
 
 - Revision 0x04's clock insertion at ss, 3.454 / 3.479 ns, is over release
   1.3's 3.349 ns, which the revision aimed to keep (`tb/pending`,
   `lp_clock_insertion`).
-- Release 3.1's DSPCLK skew at ss, 0.474 ns (release 3.0: 0.529 ns),
+- Release 3.2's DSPCLK skew at ss, 0.387 ns (release 3.1: 0.474 ns),
   misses the derivative's aim of 0.2 ns (`tb/pending`,
-  `compact_dspclk_skew`), and its half-mode worst path, +1.006 ns
-  (release 3.0: +0.914 ns), is not shorter than release 2.0's +1.018 ns
-  (`tb/pending`, `compact_half_path`).
+  `compact_dspclk_skew`).
 
 Known weaknesses:
 
-- The compact levels' global-route overflow limit of 150 tracks rests on
-  one routed sample and is judged before the route stage's repair (run
-  20); release 3.1 gave 62.
+- The compact levels' global-route allowance of 250 edges rests on two
+  routed samples: about a hundred edges in the placement trial of run 20
+  and 161 after the tree's repair in run 25, both cleared by detailed
+  routing. Revision 0x06's placements gave 98 to 141 edges at global
+  route, where release 3.1 gave 62.
 - The compact spare grid puts many clusters where little logic lies
   (68 of 109 in release 3.0); the spare check passes (largest distance
   141.7 um against 150 um in release 3.1).
-- The ECO stage's step for early SRAM clock pins takes every input pin on a
-  port gate's output net for a macro clock pin, an antenna diode
-  included, so release 3.1's twiddle port 0 gate got two small buffers in
-  front of it instead of one (run 23). Its pin arrives within the spread.
+- The ECO stage's step for early SRAM clock pins sizes its chain of small
+  buffers from a delay of 0.15 ns per buffer, measured on one layout (run
+  25); a first buffer gave 0.08 ns there, so a chain can fall short of the
+  window.
+- The bench's checks of revision 0x06 leave out a restart whose
+  `avg_restart` meets the start of a measurement pass in the same DSP cycle
+  (mended after a reviewer's sweep of the write time found it), restarts at
+  half rate and two restarts inside one window. skip_pairing rests on the
+  RTL's refresh time to skip every other reference window and fails if no
+  window is skipped.
 - The sign-off's extraction gave about 0.15 ns less hold on the scan inputs
   and up to a quarter more slew on the scan-enable tree than the flow's.
   Release 3.0's ECO stage covers that with margins (run 21); the gap is not
   understood further.
-- The compact levels' clock-pin slew at tt is 0.143 ns (release 3.0) and
-  0.140 ns (release 3.1) against the limit of 0.150 ns; the rise from
-  release 2.0's 0.117 ns was not analysed.
+- The compact levels' clock-pin slew at tt is 0.143 ns (release 3.0),
+  0.140 ns (release 3.1) and 0.139 ns (release 3.2) against the limit of
+  0.150 ns; the rise from release 2.0's 0.117 ns was not analysed.
 - A layout stage stopped part way can leave an output that make takes as
   new. A stopped view session left release 3.0's fast shift-mode model
   from an older layout beside the new full-mode model, and the hand-off's
@@ -430,11 +454,11 @@ Known weaknesses:
   15 mW by the plan's estimate, not measured).
 
 - Revision 0x02 has corners that the handshake cannot avoid, named in
-  `doc/interface.rst` (Error counters): `presetn` while `pready` is high for
-  a counter read clears counts that the master may never take, `presetn`
-  just after a completed read can leave them to be returned again, and a
-  count that reads 0xFFFF does not count events between that read and its
-  clear. In test mode a `presetn` pulse shorter than one SMPCLK cycle can
+  `doc/interface.rst` (Error counters): with `presetn` while `pready` is
+  high for a counter read, or within one PCLK cycle after it, the clear may
+  or may not happen, so the counts that the read returned can be lost or
+  returned again, and a count that reads 0xFFFF does not count events
+  between that read and its clear. In test mode a `presetn` pulse shorter than one SMPCLK cycle can
   clear the counts of an abandoned read; only the counter simulation covers
   that case, at the register file's own input.
 - The counters' registers lie in two groups 1.2 mm apart, where release
@@ -502,10 +526,11 @@ Known weaknesses:
 
 ## Hand-off
 
-`make handoff` (`handoff.mk`) builds release 3.1's delivery under
-`build/handoff-3.1` from the compact block with its spares (Liberty within
-0.041 ns of flat timing, worst +0.0401 ns in half mode at ss, run 23;
-release 3.0's is built at commit 547d20b), and
+`make handoff` (`handoff.mk`) builds release 3.2's delivery under
+`build/handoff-3.2` from the compact block with its spares (Liberty within
+0.027 ns of flat timing, worst +0.0267 ns in half mode at ss, run 25;
+release 3.0's is built at commit 547d20b and release 3.1's at commit
+fd6dc3a), and
 `make handoff RELEASE=2.0`, `RELEASE=1.3`, `RELEASE=1.2` or `RELEASE=1.1`
 an earlier release's under `build/handoff-2.0` and so on. Release 3.0's
 Liberty lies within 0.034 ns of the block's flat timing at every corner
@@ -531,7 +556,7 @@ reads.
 | `constraints/` | the SDC for the modes `full`, `half` and `shift`, and the flow's `capture` mode |
 | `flow/` | the layout flow, one Tcl script and one settings file per stage |
 | `scripts/` | the floorplan check, the clock report and breakdown, the IR feed points, the hand-off checks, the ECO plans, the spare placement and check, and the layout pictures |
-| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src`; `eco/lp/` revision 0x04's, applied after both under `build/lp/src`; `eco/rev05/` revision 0x05's, applied after all three under `build/rev05/src` |
+| `eco/` | release 1.2's patches to the RTL, the bench and the tests, applied in name order to a copy under `build/eco1/src`; `eco/meco1/` release 1.3's, applied after them under `build/meco1/src`; `eco/lp/` revision 0x04's, applied after both under `build/lp/src`; `eco/rev05/` revision 0x05's and `eco/rev06/` revision 0x06's, applied after all three under `build/rev06/src` |
 | `signoff/` | the sign-off configurations of the eight configurations and the specification's locked limits |
 | `tools/` | everything that names a tool: the make include, the synthesis script, the equivalence job and the tool versions (`tools/README.rst`) |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -545,20 +570,21 @@ Python 3 with NumPy and the SAT solver `z3` (for the ECO plans) do the rest. The
 
 ## Running
 
-    make ci          # the CI test command, within 20 minutes: model, cases, revision 0x05's function sign-off and own simulations, the compact flow to global route with the floorplan check, equivalence and early sign-off
-    make rev05-src rev05-synth     # release 3.1: revision 0x05's copy under build/rev05/src, and its synthesis
-    make compact-grt               # release 3.1: the compact outline to global route
-    make compact-layout compact-signoff-run compact-half-signoff-run   # release 3.1: to GDS, and its two sign-offs
+    make ci          # the CI test command, within 20 minutes: model, cases, revision 0x06's function sign-off and own simulations, the compact flow to global route with the floorplan check, equivalence and early sign-off
+    make rev06-src rev06-synth     # release 3.2: revision 0x06's copy under build/rev06/src, and its synthesis
+    make compact-grt               # release 3.2: the compact outline to global route
+    make compact-layout compact-signoff-run compact-half-signoff-run   # release 3.2: to GDS, and its two sign-offs
     make compact-sizing-trial      # the half-mode sizing trial on the compact block, into build/compact_sizing, with the sign-off's slack, electrical and power checks
-    make signoff     # release 3.1 from a clean checkout: both configurations with the whole sign-off and the own scripts, release 2.0's routed block (the pin-order reference) against its digest, and a count of the steps
-    make handoff     # release 3.1's delivery for chip integration (RELEASE=2.0, 1.3, 1.2 or 1.1 for an earlier one)
+    make signoff     # release 3.2 from a clean checkout: both configurations with the whole sign-off and the own scripts, release 2.0's routed block (the pin-order reference) against its digest, and a count of the steps
+    make handoff     # release 3.2's delivery for chip integration (RELEASE=2.0, 1.3, 1.2 or 1.1 for an earlier one)
 
-Releases 1.1 to 3.0 keep their frozen layouts. Their stages, ECO scripts
+Releases 1.1 to 3.1 keep their frozen layouts. Their stages, ECO scripts
 and patches stay in the tree (`make grt`, `make eco1`, `make spare`,
 `make meco1`, `make lp-layout` and their sign-off runs), outside
 `make signoff` and CI. `make signoff` at commit 547d20b rebuilds and signs
-off all eight configurations as released (run 22), and `make handoff` there
-gives release 3.0's delivery.
+off all eight configurations of releases 1.1 to 3.0 as released (run 22),
+and `make handoff` there gives release 3.0's delivery; at commit fd6dc3a
+they build and sign off release 3.1 (run 24).
 
 The block is one flat level, so the sign-off's timing of the block is its flat
 timing and no separate flat run exists.
