@@ -153,5 +153,12 @@ lies within 0.027 ns of flat timing (half mode at ss, ``scan_out[5]``), and
 ``make handoff-check-faults`` caught the shifted arc, the dropped arc and
 the swapped chain flops.
 
-Not done in this run: ``make signoff`` from a clean clone, so release 3.2
-is not yet signed off.
+A clean clone of a50f858, with the locked specification beside it and an
+empty build folder and ``HOME``, then started ``make signoff``. Its layouts
+rebuilt in 19 minutes, with the routed DEF of release 3.2 byte for byte
+the tree's (sha256 064e4a27...) and release 2.0's at its digest, and its
+sign-off of ``dcr_compact`` gave ``SIGNOFF PASS`` with 32 checks (lock: 0
+of 133 locked files changed; record: every figure within 2 % of the rows
+above) in 65 minutes, followed by every own script of the level. Its
+sign-off of ``dcr_compact_half`` was still running when this work landed,
+so ``make signoff`` did not finish and release 3.2 is not yet signed off.

@@ -74,8 +74,12 @@ failure against 44 %. `make handoff` builds release 3.2's delivery, whose
 Liberty lies within 0.027 ns of flat timing, and `make handoff-check-faults`
 passes on it (run 25).
 
-Release 3.2 is **not yet signed off**: `make signoff` has not yet run from
-a clean clone of its commit. Two aims of the derivative are missed and
+Release 3.2 is **not yet signed off**. A clean clone of commit a50f858, with
+the locked specification beside it, started `make signoff` from an empty
+build folder and `HOME`: it rebuilt the same routed DEF, gave `SIGNOFF PASS`
+at `dcr_compact` (32 checks, the lock and the record among them) and passed
+every own script of that level, but its sign-off of `dcr_compact_half` had
+not finished when this state was committed (`runs/r25_rev06.rst`). Two aims of the derivative are missed and
 stand in `tb/pending`: DSPCLK insertion at ss is 3.422 ns against the aim
 of 3.349 ns (within the specification's 3.5 ns), and DSPCLK skew is
 0.387 ns against 0.2 ns. The half-mode worst path, +1.075 ns, now has more
