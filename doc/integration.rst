@@ -12,7 +12,7 @@ chip must provide and what it can expect at the block's edge. The faults
 and estimates that stay open are listed under *Known limitations and
 estimates*.
 
-Six releases of the block exist. Release 1.1 (commit b2b13c6) carries
+Seven releases of the block exist. Release 1.1 (commit b2b13c6) carries
 revision 0x01 of the register file. Release 1.2 carries revision 0x02, in
 which ``OVERRUNS`` and ``DROPS`` stop at 0xFFFF and a read clears the counts
 that it returned (*Wincanton-DCR interface*, section *Error counters*). It

@@ -353,7 +353,10 @@ refresh that is not valid ends its average, so a record is valid only when
 every refresh of its average was valid, and only then is its status bit 0
 set. Without any reference
 result since reset, the pass uses ``a_r = b_r = 0``, ``S_r = S_m`` and
-``E_r = E_m``, and the record is invalid.
+``E_r = E_m``, and the record is invalid. After the reference result has
+been dropped at a restart, the pass uses ``S_r = S_m`` and ``E_r = E_m``
+with ``a_r`` and ``b_r`` of the last reference pass, and the record is
+invalid.
 
 Sequencing and pairing
 ----------------------
