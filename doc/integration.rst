@@ -186,7 +186,8 @@ netlist in a smaller outline, signed off in the tree
 (``runs/r21_compact.rst``) and from a clean clone
 (``runs/r22_release.rst``). Release 3.1 is revision 0x05 laid out again
 in the same outline (``runs/r23_rev05.rst``), and release 3.2 is revision
-0x06 laid out in it once more (``runs/r25_rev06.rst``). Release 3.2's clock
+0x06 laid out in it once more (``runs/r25_rev06.rst``), signed off from a
+clean clone in ``runs/r26_release.rst``. Release 3.2's clock
 insertion at the slow corner is 3.285 ns on SMPCLK and 3.422 ns on
 DSPCLK, and it draws 76.00 mW on the full-rate workload. Its port timing
 is given by its own Liberty views, which ``make handoff`` builds under

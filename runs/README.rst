@@ -216,6 +216,15 @@ standard-cell area without macros.
      - 141 at global route, 161 at the route stage (allowance 250)
      - router 0; KLayout 0
      - 529,420
+   * - ``r26_release``
+     - clean-clone ``make signoff`` of release 3.2 (``dcr_compact``,
+       ``dcr_compact_half``), then the hand-off in the same clone
+     - as run 25 (the same DEF)
+     - 0 / 0
+     - +0.045 sign-off (shift, ff)
+     - as run 25
+     - router 0; KLayout 0
+     - 529,420
 
 The placed block of run 11 is pictured in ``placed.png`` and, coloured by
 unit, in ``units.png``; ``units_r09.png`` shows the placement of release 1.0

@@ -162,3 +162,4 @@ of 133 locked files changed; record: every figure within 2 % of the rows
 above) in 65 minutes, followed by every own script of the level. Its
 sign-off of ``dcr_compact_half`` was still running when this work landed,
 so ``make signoff`` did not finish and release 3.2 is not yet signed off.
+Run 26 repeated the release run on a clean clone of b00cff6 to the end.

@@ -74,12 +74,12 @@ failure against 44 %. `make handoff` builds release 3.2's delivery, whose
 Liberty lies within 0.027 ns of flat timing, and `make handoff-check-faults`
 passes on it (run 25).
 
-Release 3.2 is **not yet signed off**. A clean clone of commit a50f858, with
-the locked specification beside it, started `make signoff` from an empty
-build folder and `HOME`: it rebuilt the same routed DEF, gave `SIGNOFF PASS`
-at `dcr_compact` (32 checks, the lock and the record among them) and passed
-every own script of that level, but its sign-off of `dcr_compact_half` had
-not finished when this state was committed (`runs/r25_rev06.rst`). Two aims of the derivative are missed and
+Release 3.2 is **signed off**: a clean clone of commit b00cff6, with the
+locked specification beside it, ran `make signoff` from an empty build
+folder and `HOME`, with `SIGNOFF PASS` at `dcr_compact` (32 checks) and
+`dcr_compact_half` (31 checks) and every own script, 18 steps in 143
+minutes, on the same routed DEF as run 25, then `make handoff` and `make
+handoff-check-faults` (`runs/r26_release.rst`). Two aims of the derivative are missed and
 stand in `tb/pending`: DSPCLK insertion at ss is 3.422 ns against the aim
 of 3.349 ns (within the specification's 3.5 ns), and DSPCLK skew is
 0.387 ns against 0.2 ns. The half-mode worst path, +1.075 ns, now has more
@@ -389,8 +389,9 @@ with its planted-fault check pass. For release 3.1 the whole sign-off of
 `dcr_compact` and `dcr_compact_half`, in the tree and from a clean clone,
 with the three new bench checks, the four planted faults and every own
 script, passes (runs 23 and 24). For release 3.2 the whole sign-off of
-`dcr_compact` and `dcr_compact_half` in the tree, with the four new bench
-checks, the seven planted faults and every own script, passes (run 25).
+`dcr_compact` and `dcr_compact_half`, in the tree and from a clean clone,
+with the four new bench checks, the seven planted faults and every own
+script, passes (runs 25 and 26).
 
 Open:
 
@@ -403,7 +404,6 @@ Open:
   specification's 3.5 ns and over the derivative's aim of 3.349 ns, which
   release 3.0 met (`tb/pending`, `compact_insertion`). The latest pin is
   `u_bank_r1` port 1, whose gate lies about 800 um of wire from it.
-
 - Revision 0x04's clock insertion at ss, 3.454 / 3.479 ns, is over release
   1.3's 3.349 ns, which the revision aimed to keep (`tb/pending`,
   `lp_clock_insertion`).
